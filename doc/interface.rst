@@ -1,0 +1,538 @@
+Santolina-CONV interface
+========================
+
+This is what the engine shows at its ports and registers. The arithmetic and the block schedule behind it are in the specification. Sizes are given for the build's ``SLOTS`` value S (16), with 4S output entries per tile.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - core clock, 0.943 ns in ``func``, 10 ns in ``shift``
+   * - ``rst_n``
+     - in
+     - core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     - register ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - ring reset, active low, asserted asynchronously
+
+Every port is sampled and driven on the rising edge of its clock. The ring ports belong to ``ring_clk``, every other port to ``clk``. Each reset may be asserted alone, at any time, and must stay low for at least four edges of its own clock once that clock runs.
+
+While a reset is low, and until the logic behind a port has been reset, the port's control outputs are low: ``act_ready``, ``wgt_ready``, ``out_valid``, ``replay_valid`` and ``fault`` for the core reset, ``ring_out_valid`` for the ring reset. They go low as the reset is asserted, whether or not the clock runs. No input transfer is taken in that time. The first transfer can be taken at the first edge after the ready output is seen high; the engine raises ``act_ready`` and ``wgt_ready`` after a core reset only once an apply for block 0 has been taken (see Parameters).
+
+Streams
+-------
+
+All streams use valid and ready. A transfer happens at a rising edge where both are high. Once valid is high, the source holds it and the data until the transfer, except as stated for replay below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``act_valid``, ``act_ready``
+     - 1, 1
+     - in, out
+     - activation beat handshake
+   * - ``act_data``
+     - 64
+     - in
+     - byte k is reduction input k of one pixel, signed
+   * - ``wgt_valid``, ``wgt_ready``
+     - 1, 1
+     - in, out
+     - weight beat handshake
+   * - ``wgt_tile``
+     - 4
+     - in
+     - 0 to 11: tile beat; 12: checksum beat; 13 to 15: ignored
+   * - ``wgt_data``
+     - 256
+     - in
+     - tile beat: byte 8c + k is the weight of channel 4t + c, input k, signed; checksum beat: bits 16k + 15 to 16k are column sum k, signed, and bits 255 to 128 are ignored
+   * - ``out_valid``, ``out_ready``
+     - 1, 1
+     - out, in
+     - output beat handshake
+   * - ``out_data``
+     - 96
+     - out
+     - byte t is tile t's result for the beat's entry
+   * - ``replay_valid``, ``replay_ready``
+     - 1, 1
+     - out, in
+     - replay request handshake
+   * - ``replay_block``
+     - 16
+     - out
+     - index of the block to send again
+   * - ``fault``
+     - 1
+     - out
+     - a replayed block failed its check again
+
+Activation stream
+~~~~~~~~~~~~~~~~~
+
+A block of depth K sends K/8 weight sets. For each set it sends S activation beats, one for each pixel slot in order 0 to S-1, so a block is K·S/8 beats. Beats of the next block follow without a marker. The engine counts beats against the active depth.
+
+Weight stream
+~~~~~~~~~~~~~
+
+Each weight set is thirteen beats: one for each tile (``wgt_tile`` 0 to 11) and the checksum beat (12), in any order. Sets follow one another in the order in which the activation stream uses them, across block boundaries. A set is complete when all thirteen indices have arrived. A second beat with an index already received in the same set replaces the first. A beat with ``wgt_tile`` 13 to 15 is taken and discarded. The engine holds ``wgt_ready`` low while both of its set buffers are in use, so a source can run ahead of the activations by at most one set.
+
+Column sum k of a set is the sum over all 48 channels of the weights of input k. The engine does not compute it: a wrong column sum fails the block's check.
+
+Output stream
+~~~~~~~~~~~~~
+
+A committed block leaves as 4S beats. Beat j carries, in byte t, tile t's result for entry j, which is channel 4t + (j mod 4) of pixel slot floor(j/4). Blocks leave in order, each committed block exactly once, and a rejected block never leaves. ``out_ready`` may be low for any time. Back-pressure stalls the engine once the output buffers are full, and loses nothing.
+
+Replay and fault
+~~~~~~~~~~~~~~~~
+
+Blocks are numbered from 0 after a core reset, modulo 2^16. When block n is rejected, the engine drops block n and all later work, holds ``act_ready`` and ``wgt_ready`` low, and raises ``replay_valid`` with ``replay_block`` = n until ``replay_ready`` is seen high. The sources then send block n again from its first activation beat and the first weight set of block n.
+
+From the edge at which ``replay_valid`` is first seen high until the replay handshake, each source may withdraw or change a beat that it offers. This is the one exception to the valid rule. From the handshake edge on, a source offers only beats of block n or later. A beat that the source kept offering unchanged from before the reject is therefore never taken as block n's first beat, because the source must replace it by the time of the handshake, and the engine takes no beat before that edge.
+
+``act_ready`` and ``wgt_ready`` rise again only after the handshake and after the engine has emptied every pipeline of the dropped work, which takes at most 32 cycles from the reject.
+
+If block n is rejected again in the attempt that follows its replay request, the engine raises ``fault``, drops the block, sends no replay request and takes no further activation or weight beat until a core reset. Committed blocks that have not left yet still leave. ``fault`` stays high until a core reset.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - byte valid
+   * - ``ring_in_data``
+     - 8
+     - in
+     - byte
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - byte valid
+   * - ``ring_out_data``
+     - 8
+     - out
+     - byte
+
+The ring has no back-pressure. Bytes pass the ring's entry stage in the top, tiles 0 to 11 and the top's node, one ``ring_clk`` cycle each, and leave 14 cycles after they entered.
+
+A frame is three bytes on consecutive cycles with ``ring_in_valid`` high: command, address, data. Frames may follow one another without a gap. A cycle with ``ring_in_valid`` low ends a frame, and a frame cut short is passed on and ignored by every node.
+
+.. list-table:: Command byte
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 7
+     - read
+     - 1: read, 0: write
+   * - 6
+     - done
+     - set by the node that carried out the frame; send 0
+   * - 5 to 4
+     -
+     - send 0, returned unchanged
+   * - 3 to 0
+     - node
+     - 0 to 11: tile; 12: top; 13 to 15: no node
+
+The addressed node writes the data byte into the register, or for a read replaces it with the register's value, and sets the done bit. A frame to an address that has no register, or to node 13 to 15, comes back with done clear and its data unchanged. Bits of a register that are not listed read as 0 and ignore writes.
+
+Top node (node 12)
+~~~~~~~~~~~~~~~~~~
+
+The top's node lies at the end of the ring, after tile 11, so every frame that was sent before an apply command has reached its node before the apply is decoded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``DEPTH_LO``
+     - read, write
+     - 0x47
+     - staged K/8 - 1, bits 7 to 0
+   * - 0x01
+     - ``DEPTH_HI``
+     - read, write
+     - 0x00
+     - staged K/8 - 1, bit 8 in bit 0
+   * - 0x02
+     - ``APPLY_LO``
+     - read, write
+     - 0x00
+     - block index at which the staged values apply, bits 7 to 0
+   * - 0x03
+     - ``APPLY_HI``
+     - read, write
+     - 0x00
+     - the same, bits 15 to 8
+   * - 0x04
+     - ``APPLY``
+     - write
+     -
+     - a write of any value issues the apply command
+   * - 0x05
+     - ``APPLY_STATUS``
+     - read, write
+     - 0x00
+     - bit 0 pending; bits 1 to 3 the outcome of the last apply, one-hot: taken, late, cancelled; bit 4 refused (sticky); a write clears bit 4
+   * - 0x08
+     - ``CSUM_ERRORS``
+     - read, write
+     - 0x00
+     - blocks rejected by the checksum check
+   * - 0x09
+     - ``REPLAYS``
+     - read, write
+     - 0x00
+     - replay requests raised
+   * - 0x0a
+     - ``FAULTS``
+     - read, write
+     - 0x00
+     - times ``fault`` was raised
+   * - 0x0c
+     - ``INJ_SLOT``
+     - read, write
+     - 0x00
+     - slot whose slot sum is flipped
+   * - 0x0d
+     - ``INJ_BIT``
+     - read, write
+     - 0x00
+     - bit of the slot sum that is flipped, 0 to 35
+   * - 0x0e
+     - ``INJ_ARM``
+     - read, write
+     - 0x00
+     - write bit 0 = 1 to arm; reads 1 until the flip is done
+   * - 0x0f
+     - ``ID``
+     - read
+     - 0x5c
+     - identification
+
+The depth is written as K/8 - 1 (0 to 511 for K = 8 to 4,096). The depth in force after a core reset is none: see Parameters.
+
+Tile node (node t)
+~~~~~~~~~~~~~~~~~~
+
+Channel c of tile t (0 to 3) is output channel 4t + c. Its registers lie at 8c plus the offset below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 8c + 0
+     - ``MULT_LO``
+     - read, write
+     - 0x00
+     - staged multiplier, unsigned, bits 7 to 0
+   * - 8c + 1
+     - ``MULT_HI``
+     - read, write
+     - 0x00
+     - staged multiplier, bits 15 to 8
+   * - 8c + 2
+     - ``SHIFT``
+     - read, write
+     - 0x00
+     - staged right shift, bits 5 to 0
+   * - 8c + 3
+     - ``ZERO``
+     - read, write
+     - 0x00
+     - staged zero point, signed
+   * - 8c + 4
+     - ``RELU``
+     - read, write
+     - 0x00
+     - staged ReLU enable in bit 0
+   * - 0x20
+     - ``INJ_ENTRY``
+     - read, write
+     - 0x00
+     - output entry whose product is flipped, 0 to 4S - 1
+   * - 0x21
+     - ``INJ_BIT``
+     - read, write
+     - 0x00
+     - bit of the 44-bit product that is flipped, 0 to 43
+   * - 0x22
+     - ``INJ_ARM``
+     - read, write
+     - 0x00
+     - write bit 0 = 1 to arm; reads 1 until the flip is done
+   * - 0x24
+     - ``RES_ERRORS``
+     - read, write
+     - 0x00
+     - output entries that failed the residue check
+   * - 0x25
+     - ``STATUS``
+     - read, write
+     - 0x00
+     - bit 0 locked; bit 1 write dropped (sticky); a write clears bit 1
+   * - 0x27
+     - ``ID``
+     - read
+     - 0x5c
+     - identification
+
+Counters (``CSUM_ERRORS``, ``REPLAYS``, ``FAULTS``, ``RES_ERRORS``) are 8 bits, stop at 255, and are cleared by a write of any value. Each event is counted exactly once, however close events come, except that an event still on its way across the clock domains when either reset is asserted may be lost. A reset of one domain alone never adds a count.
+
+Parameters
+~~~~~~~~~~
+
+Ring writes go to staged registers, which the engine does not use. To change parameters, the host writes the staged values of the top and of every tile that changes, the block index B at which they take effect (``APPLY_LO``, ``APPLY_HI``), and then writes ``APPLY``.
+
+As the ``APPLY`` frame passes each tile, the tile locks its staged registers. A write to a locked staged register is dropped and sets ``STATUS`` bit 1. At the top's node the command becomes pending (``APPLY_STATUS`` bit 0). A second write to ``APPLY`` while one is pending is refused and sets bit 4. The pending command then ends in one of three ways, and its outcome is shown in bits 1 to 3:
+
+- taken: the engine holds back block B's first activation beat until block B - 1 has committed, then every tile copies its staged registers into its active ones at once, and the top switches K. Block B and every later block, and any replay of them, use the new values.
+- late: block B had already started when the command reached the core side, or B lies 32,768 or more blocks ahead. Nothing changes.
+- cancelled: the core was in reset, or came out of reset with the command pending. Nothing changes.
+
+In every case the tiles unlock. Bit 0 falls once the outcome is set. An apply therefore never lands between a block and its replay.
+
+After a core reset there are no active parameters. The engine holds ``act_ready`` and ``wgt_ready`` low until an apply naming block 0 has been taken, so the host writes an apply for block 0 after each core reset. A ring reset alone clears the staged registers, the counters and any pending apply (whose outcome is then lost), and leaves the active parameters in the core unchanged.
+
+Injection
+~~~~~~~~~
+
+A tile's injection flips bit ``INJ_BIT`` of the requantizer's product for the first drain of entry ``INJ_ENTRY`` that follows the arming, once. The top's injection flips bit ``INJ_BIT`` of the twelve tiles' total for slot ``INJ_SLOT`` at the first checksum compare of that slot that follows the arming, once. Writes to ``INJ_ENTRY``, ``INJ_SLOT`` or ``INJ_BIT`` while armed are dropped. A correct engine then rejects the affected block and replays it, and the replay passes.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable; also the clock gates' test enable
+   * - ``test_mode``
+     - 1
+     - in
+     - bypasses the reset synchronizers and enables the scan outputs
+   * - ``scan_in``
+     - 132
+     - in
+     - chain inputs
+   * - ``scan_out``
+     - 132
+     - out
+     - chain outputs, low while ``test_mode`` is low
+
+Chains 0 to 119 are the tiles' (tile t has chains 10t to 10t + 9, of which the last is on ``ring_clk``). Chains 120 to 130 are the top's on ``clk`` and chain 131 the top's on ``ring_clk``. Each holds at most 500 flops. In functional use ``scan_en`` and ``test_mode`` are low.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ring write to a staged register while its tile is locked
+     - dropped, ``STATUS`` bit 1 set
+   * - ``APPLY`` written while an apply is pending
+     - refused, ``APPLY_STATUS`` bit 4 set, the pending one goes on
+   * - apply naming a block that has started, or that is only replayed
+     - late, nothing changes
+   * - ring reset while an apply is pending
+     - the command is dropped with its outcome, and the core keeps its active values; if the core had already taken it, the new values stay in force
+   * - core reset while an apply is pending
+     - cancelled
+   * - injection register written while armed
+     - dropped
+   * - reject while ``out_ready`` is low
+     - the rejected block's outputs are dropped; committed blocks wait and leave in order
+   * - reject while both input streams run
+     - beats taken after the reject, and those held in the engine, are dropped; the source sends them again after the replay handshake
+   * - weight beat for a tile whose beat of the current set has arrived
+     - replaces it
+   * - ``wgt_tile`` 13 to 15
+     - taken and dropped
+   * - activation beat while no weight set is complete
+     - waits in the input buffer; ``act_ready`` falls when the buffer is full
+   * - core reset in mid-transfer
+     - every block in flight is dropped, ``fault`` and the block numbering clear, the ring registers stay
+   * - ring reset in mid-frame
+     - the frame is lost; the core keeps running
+   * - event at the same edge as a counter clear
+     - the clear wins and the event is lost
+
+Tile partition
+--------------
+
+``conv_tile`` is hardened once and placed twelve times. The top drives every tile input from a register of its distribution and takes every tile output into a register of its spine, and each tile output comes straight from a flop. A tile input reaches its first flop through at most a load enable. Edge 0 below is the edge at which the tile's input registers take an operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk``, ``ring_clk``
+     - 1, 1
+     - in
+     - clocks
+   * - ``rst_n``, ``ring_rst_n``
+     - 1, 1
+     - in
+     - synchronous resets of each domain, active low, from the top's reset stages
+   * - ``tile_id``
+     - 4
+     - in
+     - ring node address, tied at the top
+   * - ``act_valid``
+     - 1
+     - in
+     - accumulate operation
+   * - ``act_data``
+     - 64
+     - in
+     - activation beat
+   * - ``ctl_slot``
+     - 4
+     - in
+     - pixel slot of an accumulate, sum or drain operation
+   * - ``ctl_first``
+     - 1
+     - in
+     - accumulate: the first weight set of the block, so the slot is loaded instead of added to
+   * - ``ctl_wsel``
+     - 1
+     - in
+     - accumulate: the weight buffer to use
+   * - ``ctl_sum``
+     - 1
+     - in
+     - read-back operation of slot ``ctl_slot``
+   * - ``ctl_drain``
+     - 1
+     - in
+     - drain operation of channel ``ctl_chan`` of slot ``ctl_slot``
+   * - ``ctl_chan``
+     - 2
+     - in
+     - drain: the channel
+   * - ``ctl_apply``, ``ctl_apply_take``
+     - 1, 1
+     - in
+     - apply operation; take: copy the staged parameters, else only unlock
+   * - ``ctl_rel``, ``ctl_rel_entry``
+     - 1, 6
+     - in
+     - release read of an output entry
+   * - ``wgt_valid``, ``wgt_wsel``
+     - 1, 1
+     - in
+     - weight beat for this tile, and the buffer it loads
+   * - ``wgt_data``
+     - 256
+     - in
+     - weight beat, shared by all tiles
+   * - ``sum_valid``, ``sum_data``
+     - 1, 30
+     - out
+     - slot sum of the four channels, signed
+   * - ``res_valid``, ``res_error``
+     - 1, 1
+     - out
+     - residue verdict of one drained entry
+   * - ``out_valid``, ``out_data``
+     - 1, 8
+     - out
+     - output byte of a release read
+   * - ``res_staged``
+     - 1
+     - out
+     - the tile's staged parameters are locked for an apply, seen on ``clk``
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 1, 8
+     - in
+     - ring from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 1, 8
+     - out
+     - ring to the next node
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - 10, 10
+     - in, out
+     - chains 0 to 8 on ``clk``, chain 9 on ``ring_clk``
+
+At most one of ``act_valid``, ``ctl_sum``, ``ctl_drain`` and ``ctl_apply`` is high in a cycle. ``ctl_rel`` and ``wgt_valid`` are independent of them and of each other.
+
+.. list-table:: Tile operations
+   :header-rows: 1
+
+   * - Operation
+     - Effect
+     - Edge
+   * - accumulate
+     - for each channel c, the eight products of ``act_data`` with buffer ``ctl_wsel``'s weights of channel c are added to slot ``ctl_slot`` of accumulator bank c, or loaded into it when ``ctl_first`` is high
+     - 4
+   * - sum
+     - ``sum_data`` is the sum of the four banks' slot ``ctl_slot`` as read at edge 4, with ``sum_valid`` high for one cycle
+     - 5
+   * - drain
+     - bank ``ctl_chan``'s slot ``ctl_slot`` is read at edge 4 and requantized with that channel's active parameters into output entry 4·slot + chan
+     - written at 10
+   * - drain verdict
+     - ``res_valid`` high for one cycle, with ``res_error`` high if any residue check of that entry failed
+     - 11
+   * - release
+     - ``out_data`` is output entry ``ctl_rel_entry``, with ``out_valid`` high for one cycle
+     - 1
+   * - apply
+     - with take, active parameters are loaded from the staged ones if the tile's synchronized lock is set; then the lock is released
+     - 1
+   * - weight beat
+     - buffer ``wgt_wsel`` is loaded from ``wgt_data``
+     - 0
+
+The top keeps these orders, so the tile needs no checks of its own: an accumulate that reads a weight buffer is issued at least one cycle before a weight beat that loads the same buffer; a drain that writes entry i follows the release read of entry i of the previous block; an apply follows the last drain of the block before. Reads at edge 4 see every write made up to that edge, so operations may follow one another in consecutive cycles in any order.

@@ -1,0 +1,183 @@
+Santolina-CONV specification
+============================
+
+Santolina-CONV computes 48 output channels of an INT8 convolution for a block of S pixels, checks the result with an algorithmic checksum and a modulus-7 residue code, and requantizes it to INT8. It is built from twelve copies of one hardened tile, ``conv_tile``, and a top level, ``santolina_conv``, in ASAP7 at 1.06 GHz (0.943 ns). Ports, frames and registers are in the interface document. The reference model in ``model/`` defines every output bit, and the equations below are the ones it implements.
+
+Arithmetic
+----------
+
+Tile t owns channels 4t to 4t + 3. A weight set is one slice of eight reduction inputs for all 48 channels. A block is S pixel slots at depth K, a multiple of 8 from 8 to 4,096, processed as K/8 weight sets.
+
+For channel c, pixel slot s and set j, with weights w and activations a as signed bytes:
+
+.. math::
+
+   \mathrm{acc}_{c,s} = \sum_{j=0}^{K/8-1} \sum_{k=0}^{7} w_{j,c,k} \, a_{j,s,k}
+
+The accumulator is 28 bits signed. It cannot overflow, since 4,096 products of at most 2^14 in magnitude reach 2^26.
+
+The top keeps a checksum lane of S slots, 36 bits signed, fed from the column sums of each set:
+
+.. math::
+
+   \mathrm{lane}_s = \sum_j \sum_{k=0}^{7} \mathrm{col}_{j,k} \, a_{j,s,k}, \qquad \mathrm{col}_{j,k} = \sum_{c=0}^{47} w_{j,c,k}
+
+At block end each tile sends for each slot the sum of its four accumulators (30 bits signed), and the top adds the twelve sums and compares the total with the lane. With correct column sums the two are equal, so a mismatch in any slot rejects the block.
+
+Requantization
+~~~~~~~~~~~~~~
+
+Each accumulator value a is requantized with its channel's multiplier m (16 bits unsigned), shift n (6 bits, 0 to 63), zero point z (8 bits signed) and ReLU flag:
+
+.. math::
+
+   p &= a \cdot m \quad (44 \text{ bits signed}) \\
+   q &= \begin{cases} p & n = 0 \\ \lfloor (p + 2^{n-1} - [p < 0]) / 2^n \rfloor & n \ge 1 \end{cases} \\
+   r &= q + z \\
+   y &= \min(127, \max(-128, r)), \text{ then } y = \max(y, z) \text{ with ReLU}
+
+The shift rounds half away from zero: -1.5 becomes -2 and 2.5 becomes 3. For n of 44 and more, q is 0.
+
+The residue check works modulo 7 beside the datapath, from the residues of a and m computed at the requantizer's input. It checks four steps of each entry, and any failure sets the entry's residue error:
+
+- the product: p mod 7 equals (a mod 7)(m mod 7) mod 7;
+- the shift and rounding: with t = p + 2^(n-1) - [p < 0] for n of 1 and more, the quotient q and the remainder l = t mod 2^n recombine as q·2^n + l - (t - p) ≡ a·m (mod 7);
+- the zero point: r ≡ q + z (mod 7);
+- the clamp: the checker decides independently from r whether the result is r, 127, -128 or z, and the output must be that value, with y ≡ r (mod 7) when it is r.
+
+Block schedule
+--------------
+
+The top's sequencer issues one operation a cycle to all tiles through the distribution stages, in one ordered stream: the accumulates of block n, then its S sums, then its 4S drains, then the accumulates of block n + 1. Because every tile and the checksum lane take the stream in the same order, the stream itself keeps the accumulators free of hazards and no tile needs a scoreboard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Operations
+     - Condition for each operation
+   * - accumulate
+     - K·S/8, slot by slot within each set
+     - an activation beat is waiting and the set's weights are complete
+   * - read-back
+     - S sums, slot 0 to S - 1
+     - none
+   * - drain
+     - 4S drains, channel 0 to 3 of slot 0, then of slot 1, and so on
+     - the previous committed block has released the entry, or has finished its release
+   * - release
+     - 4S release reads, overlapped with the next block
+     - the block has committed, and the output collector has a free entry
+
+A block therefore takes K·S/8 + 5S cycles of the stream, and the sustained block time is that with no bubble, within the limit of K·S/8 + 5S + 9 (1,241 at S = 16 and K = 576). The activation input buffer fills while the drain runs, so the next block's first accumulate follows the last drain in the next cycle. The weights of the next block's first set load into the free buffer during the current block's last set, and its second set into the other buffer once the last accumulate of the current block has been issued.
+
+Weight sets are double-buffered in every tile and in the checksum lane. A buffer is free from the cycle after the last accumulate that uses it has been issued. Its set is complete when all thirteen beats have been issued to it.
+
+Latencies
+~~~~~~~~~
+
+An activation beat taken at edge H, with the activation input buffer empty and no stall, is issued at edge H + 1, passes two distribution stages (H + 2, H + 3), is loaded into the tile at H + 4, and is added into its accumulators at edge H + 8. This accumulate latency of 8 is the figure from which the testbench times the verdict. When the input buffer held a beat, the write comes one edge later.
+
+The checksum verdict of a block follows its last accumulator write W:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - W + 1 to W + S
+     - sums of slots 0 to S - 1 read in the tiles
+   * - W + S + 1
+     - slot sum of slot S - 1 in the tile's output flop
+   * - W + S + 3
+     - two spine stages to the hub
+   * - W + S + 5
+     - twelve-input adder tree and compare, two stages
+   * - W + S + 6
+     - reject register at the hub
+   * - W + S + 7
+     - ``replay_valid`` register at the west edge
+
+``replay_valid`` is therefore seen high at edge W + S + 8, or S + 9 after the beat's handshake-derived write time when the input buffer held a beat. The limit is S + 9 (25 at S = 16). The block's checksum decision is taken once, after its last slot, so the time is the same wherever the mismatch lies. At S = 14 and 18 the same pipeline gives 22 and 26 against limits of 23 and 27.
+
+A drained entry's residue verdict reaches the hub at tile edge 11 plus the two spine stages. The block commits when its checksum verdict passed and all 4S verdicts of every tile passed.
+
+Commit, replay and fault
+------------------------
+
+A block is rejected at its checksum verdict, or at the end of its drain if any residue verdict failed. On a reject of block n the hub:
+
+- raises ``replay_valid`` with ``replay_block`` = n from the reject register, without waiting for the flush;
+- drops ``act_ready`` and ``wgt_ready``, empties the activation and weight input buffers, marks both weight buffers of every tile and of the lane free, and returns the sequencer to the first accumulate of block n;
+- ignores every sum and residue verdict that returns for 32 cycles, which covers the longest operation in flight (a drain: issue, two distribution stages, eleven tile edges, two spine stages);
+- keeps the release of the last committed block going.
+
+Operations already in the distribution stages are not recalled. They land in the tiles before any operation of the replay, because the stream is ordered, and the replay's first set loads every slot afresh. ``act_ready`` and ``wgt_ready`` rise again once the 32 cycles have passed and the replay handshake is done. The sources may withdraw offered beats between the reject and the handshake (interface document, Replay and fault), so no beat from before the reject is taken for the replay.
+
+The attempt of block n that follows its replay request is its retry. A reject of a retry raises ``fault``: the block is dropped, no replay is requested, both input streams stay stopped until a core reset, and committed blocks still leave. A retry that commits ends the retry state.
+
+Releases run one block at a time. When block n commits, its 4S release reads are issued against credits of the output collector's 8-entry FIFO, and the drains of block n + 1 follow them entry by entry. The credits cover the collector's round trip through the distribution and spine stages, so the release runs at one beat a cycle while ``out_ready`` is high.
+
+Parameters and test hooks
+-------------------------
+
+Parameters and the apply command are described in the interface document. On the core side:
+
+- The top synchronizes the apply request once and latches the block index and depth with it.
+- The command is late if the named block is not ahead of the next block that has never started (by less than 2^15), and is answered at once.
+- Otherwise the sequencer waits until block B is next. It holds B's first accumulate until block B - 1 has committed and every tile shows ``res_staged``, then issues an apply operation with take to all tiles and switches K.
+- A late or cancelled command still sends an apply operation without take once every tile shows ``res_staged``, so that the tiles unlock.
+- After a core reset the engine is not configured, and both input streams stay stopped until an apply for block 0 is taken. A request that is already present when the core comes out of reset is cancelled.
+
+Each tile qualifies its copy with its own synchronized lock level, which the ``APPLY`` frame sets as it passes. Since that frame passes every tile before the top's node decodes it, every tile's lock is set at least one ring cycle before the top's request.
+
+Error events cross from the core to the ring as a request that the ring side acknowledges (four-phase). The core counts events still waiting. The ring side counts a rising edge of its synchronized request, and its edge detector follows the synchronizer during a ring reset, so a reset of either domain alone adds no count.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - ``func``
+     - 0.943 ns
+     - 28 ps, 8 ps
+   * - ``clk``
+     - ``shift``
+     - 10 ns
+     - 28 ps, 8 ps
+   * - ``ring_clk``
+     - both
+     - 10 ns
+     - 300 ps, 8 ps
+
+The clocks are asynchronous. Each reset is synchronized in the top by two flops of the library's asynchronous-reset flop, so it asserts at once and releases on the clock, and reaches the tiles and the top's own registers through two equal register stages as a synchronous reset. The reset synchronizers are outside the scan chains and are bypassed by ``test_mode``. Control outputs are gated by every stage of their domain's reset, so that they are low before any clock edge and stay known after. Every clock gate whose registers have a reset is enabled during reset.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Every flop but the reset synchronizers' is a scan flop with a synchronous reset. Chains hold at most 500 flops, never mix clocks, and their outputs at the top are gated by ``test_mode``. Every register of four bits or more with a load enable is clock-gated through the clock-gate wrapper, whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The die is an L: a square of side W with its north-east quarter removed for the accelerator's weight-buffer partition. Tiles 0 to 3 form the north-west group, 4 to 7 the south-west and 8 to 11 the south-east, each a 2 by 2 group with channels of 10 um between its tiles. The top's own logic lies in a spine along the seams between the groups: a west arm from the middle of the west edge to the notch corner and a south arm from the notch corner to the middle of the south edge, both 24 um wide, and arms of 12 um along both notch edges. The hub, at the notch corner, holds the sequencer, checksum lane, verdict unit and commit control. Activations, the ring, replay and fault enter at the west arm's end, weights on both notch edges beside the hub, and outputs leave at the south arm's end.
+
+A tile has its inputs on its south edge and its outputs, ring and scan on its east edge. The north-west group is placed R0, the south-west group MX and the south-east group R180, so that every group faces the spine. The ring passes the tiles in index order.
+
+The tile outline is the first scan netlist's cell area, times the growth from scan netlist to routing measured on the first layout, divided by 0.58. At the plan's 28,000 cells of about 0.12 um2 and 15% growth that gives 6,660 um2, a tile of about 82 um, and with the review's 24% growth about 93 um. W is then 4 tile sides plus two channels, the west and south arms and the port margin: about 4 x 93 + 2 x 10 + 24 + 14, or 430 um. The figures are replaced by the measured ones at the first synthesis and layout (runs/).
+
+Inside a tile, data flows from the input edge: weight buffers and multipliers, the adder trees, the accumulator banks, then the requantizer and output buffer beside the output edge. Every accumulator, weight-register and slot-sum flop is placed by the slicing script in bit-ordered columns aligned with its adder tree before the rest of the tile is placed.
+
+Budgets
+-------
+
+The period at the slow corner (SS, 0.63 V, 100 C) is 943 ps less 28 ps of uncertainty. Derates of 5% on cells and nets, early and late, take about 45 ps of a full-period path, and a scan flop about 18 ps more than a plain one, which leaves about 850 ps for clock-to-output, logic and setup. Each stage of the datapath is sized for that: one 8 by 8 multiply over two stages, one eight-input add, one S:1 read with a 28-bit add.
+
+Port budgets come from the requirements: weights 330 ps outside the block, activations 470 ps, outputs 425 ps, replay and fault 470 ps, the ring 4.0 ns. Every input goes to a flop in the spine arm where it enters, and every output leaves from a flop there.
+
+Tile ports are registered on both sides, so each crossing between the top and a tile has one full period for the top's wire: the tile's SDC gives inputs 70% of the period outside the tile and outputs 70%, which leaves 30% inside for the load enable and the clock-to-output.
+
+The static IR drop of 3% per rail is shared as 1% inside a tile and 2% in the top. The top's M8 and M9 mesh is fed at bump sites about 50 um apart for each rail.
