@@ -64,7 +64,7 @@ The top's sequencer issues one operation a cycle to all tiles through the distri
      - none
    * - drain
      - 4S drains, channel 0 to 3 of slot 0, then of slot 1, and so on
-     - the previous committed block has released the entry, or has finished its release
+     - the previous block has committed and its release read of the entry has been issued, or its release has finished
    * - release
      - 4S release reads, overlapped with the next block
      - the block has committed, and the output collector has a free entry
@@ -108,7 +108,8 @@ Commit, replay and fault
 A block is rejected at its checksum verdict, or at the end of its drain if any residue verdict failed. On a reject of block n the hub:
 
 - raises ``replay_valid`` with ``replay_block`` = n from the reject register, without waiting for the flush;
-- drops ``act_ready`` and ``wgt_ready``, empties the activation and weight input buffers, marks both weight buffers of every tile and of the lane free, and returns the sequencer to the first accumulate of block n;
+- drops ``act_ready`` and ``wgt_ready``, marks both weight buffers of every tile and of the lane free, and returns the sequencer to the first accumulate of block n;
+- drops every beat in the activation and weight input buffers, and every beat taken, from the reject until ready rises again, because ready falls one edge after the reject register and a beat taken at that edge would otherwise be issued as the replayed block's first;
 - ignores every sum and residue verdict that returns for 32 cycles, which covers the longest operation in flight (a drain: issue, two distribution stages, eleven tile edges, two spine stages);
 - keeps the release of the last committed block going.
 
@@ -117,6 +118,90 @@ Operations already in the distribution stages are not recalled. They land in the
 The attempt of block n that follows its replay request is its retry. A reject of a retry raises ``fault``: the block is dropped, no replay is requested, both input streams stay stopped until a core reset, and committed blocks still leave. A retry that commits ends the retry state.
 
 Releases run one block at a time. When block n commits, its 4S release reads are issued against credits of the output collector's 8-entry FIFO, and the drains of block n + 1 follow them entry by entry. The credits cover the collector's round trip through the distribution and spine stages, so the release runs at one beat a cycle while ``out_ready`` is high.
+
+Protocol models
+---------------
+
+The commit, reject, replay and fault protocol is model-checked with rumur in two Murphi models in ``model/protocol/``. ``make model`` builds and runs both into ``build/murphi/`` and fails if either reports an error. Both are taken at the smallest size at which requests meet: S = 2 slots, K = 8 (one weight set a block) and at most two check mismatches.
+
+Message model
+~~~~~~~~~~~~~
+
+``messages.m`` covers the messages between the engine, an upstream source with rewind, a downstream sink and the checks. The engine accepts and accumulates beats, sends each block to the checks, and commits, rejects, requests a replay or raises ``fault`` on the verdicts. The source may hold an offered beat across ``replay_valid``, withdraw or change it until the replay handshake, and offers only beats of the replayed block or later from the handshake on. It may still offer the held beat at the handshake edge. The sink takes output beats at any time. Checksum and residue mismatches are chosen freely. A message that its receiver does not expect in its present state is an error. One input stream stands for both the activation and the weight stream, and a block has two output beats.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``pipeline.m`` follows the commit pipeline edge by edge. It contains the activation and weight input buffers (2 beats each), the ordered stream of accumulates, sums and drains, the weight buffers, the accumulator slots, the output entries of a tile with the drain and release order, the release against the 8 credits of the collector's FIFO, the checksum verdict at W + S + 6 at the hub and the residue verdict 17 edges after its drain, ``replay_valid``, ``act_ready`` and ``wgt_ready`` as west-edge registers, the flush, the retry state and ``fault``. The distribution, tile and spine stages are modelled as ages of an operation after its issue. The flush is cut from 32 cycles to 17 edges, the longest operation in flight. A weight set is one beat.
+
+Both models leave out the apply command, the parameters, the register ring, resets and the data values. Data is represented by the block and replay count that produced it.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Checked as
+   * - no output of a rejected block leaves
+     - the sink compares every beat with the replay count at which its block committed
+   * - committed outputs leave in block order, each exactly once
+     - the sink checks block and entry order, and every committed block has left when the run ends
+   * - no output beat carries data overwritten by a later block (R1)
+     - the release reads the entry tag written by the drain
+   * - no beat accepted before the reject is used by the replay (R3)
+     - every accumulate checks the beat's block, slot and replay count and the weight set's block
+   * - ``fault`` rises only after a reject of a retry, and always then
+     - invariants on a count of rejects per block
+   * - no verdict of dropped work is counted
+     - assertion at each verdict outside the flush
+   * - no deadlock
+     - rumur's deadlock check, and the liveness property that the run can always finish or reach ``fault``
+
+A finished run restarts the model, so that a state from which nothing can proceed is reported as a deadlock.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time (4 threads)
+   * - ``messages.m``
+     - 3 blocks
+     - 5,285
+     - 14,681
+     - 0.03 s
+   * - ``pipeline.m``
+     - 2 blocks
+     - 37,298
+     - 608,309
+     - 19 to 28 s
+
+The pipeline model at three blocks, even without the liveness property, had explored 10.2 million states with 0.8 million still queued after five minutes, so it is checked at two blocks and the three-block cases are left to the message model.
+
+Findings
+~~~~~~~~
+
+The drain condition of the block schedule, as first written ("the previous committed block has released the entry"), lets block n + 1 drain over block n's entries while block n still waits for its residue verdicts. At S = 2 and K = 8 the first output beat of block 0 then carries block 1's data. At S = 16 the timing hides it, because block n + 1 reaches its first drain 33 edges after block n's last drain and block n commits after 17. A drain of entry i of block n + 1 must therefore wait until block n has committed and its release read of entry i has been issued.
+
+Emptying the input buffers once at the reject is not enough, because ``act_ready`` and ``wgt_ready`` fall one edge after the reject register. A beat taken at that edge stays in the buffer and is issued as the replayed block's first beat, before the replay handshake. The input buffers must drop every beat from the reject until ready rises again.
+
+Setting ``STRICT_DRAIN`` or ``FLUSH_CLEARS_BUFFERS`` to false in ``pipeline.m`` reproduces each counterexample.
+
+The message model found no violation. It fails at once if the engine takes a beat before the replay handshake, so both the source's window and the engine's ready rule are needed.
+
+The following choices were made where the protocol left them open:
+
+- The residue reject register is written one edge after the last residue verdict reaches the hub.
+- Verdicts are taken in block order. At S = 2 and K = 8 the residue decision of block n and the checksum decision of block n + 1 fall on the same edge, and the commit of n ends its retry state before the reject of n + 1 is judged.
+- ``act_ready`` and ``wgt_ready`` are set from the hub state of the previous edge, so they are first seen high the edge after the handshake.
+- The sequencer's operation at the reject edge is issued from its old state and is part of the dropped work.
 
 Parameters and test hooks
 -------------------------

@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was written. Each finding below came with a failing case worked through the plan by hand, and the specification was changed as stated. The last column names the testbench run (``+test=NAME``) or layout run that would fail if the fault came back.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - S = 16, K = 8: with ``out_ready`` low for 28 cycles during block n's release, block n + 1's drain overwrites bytes of block n that have not left. Pausing the drain alone lets block n + 2's accumulates write slots not yet drained.
+     - high
+     - One ordered operation stream: a drain of entry i is issued only after the previous block's release read of entry i, and the next block's accumulates follow the last drain in the stream, so they wait whenever the drain waits.
+     - ``stalls`` (K = 8 with long random stalls, every output compared with the model)
+   * - R2
+     - The release round trip from the collector to the farthest tile and back is about 7 cycles. A 2-entry skid buffer loses beats when ``out_ready`` drops, or with credits takes 224 cycles for 64 beats against a block time of 105 at K = 8.
+     - medium
+     - Credit-counted release into an 8-entry, 96-bit FIFO at the collector, at least the round trip.
+     - ``stalls`` (``out_ready`` toggling every cycle, block time at K = 8)
+   * - R3
+     - A residue reject of block N while block N + 1's beats flow leaves one or two of them in the activation skid buffer. After the replay handshake they are taken as the replayed block's first pixels, and the checksum lane shifts the same way, so later blocks pass and are wrong.
+     - high
+     - The flush empties the pin buffers and ignores every returning result for 32 cycles; ready stays low until the flush is over and the handshake is done.
+     - ``reject_busy``; the pipeline protocol model
+   * - R4
+     - K changed from 576 to 1,152 during block 40 lands on block 41 or 42 depending on ring timing, tiles switch up to 127 cycles apart, and a reject of block 40 after the switch replays it with the new values.
+     - medium
+     - Staged parameters and one apply command naming the block. The top holds that block until the one before has committed, then every tile switches on one ``ctl_`` operation.
+     - ``layer`` (layer change with a reject of the last old block)
+   * - R5
+     - With toggles, a core reset alone after one checksum mismatch makes the ring side count a second event, and a ring reset alone makes it count one after clearing. Two events closer than a ring period cancel.
+     - high
+     - A four-phase request and acknowledge per event, a core-side count of events waiting, and an edge detector that follows its synchronizer during a ring reset.
+     - ``counters``
+   * - R6
+     - Synchronous-reset scan flops with a synchronizer that needs clock edges leave ``fault``, ``replay_valid`` and ``out_valid`` at power-up values. A clock-gated block index keeps 37 through a core reset and the next replay names block 37.
+     - medium
+     - Reset synchronizers from the asynchronous-reset flop, outside the chains and bypassed by ``test_mode``; control outputs gated by the reset stages; clock gates of reset registers enabled in reset.
+     - ``resets`` (core reset in mid-block, then a reject whose ``replay_block`` must be 0); four-state reset simulation with the clock started after the reset
+   * - R7
+     - Multiplying a beat by eight column sums and accumulating a 36-bit slot in one cycle takes about 1,260 ps at SS against 943.
+     - medium
+     - The checksum lane is pipelined like a tile's path (multiply in two stages, sum, accumulate), with the slot index carried along.
+     - placed timing of the top at the slow corner (runs/)
+   * - R8
+     - An 86 um tile at 58% leaves 0.118 um2 a cell after the scan flops, while cell area grows 8 to 24% from the scan netlist to routing.
+     - medium
+     - The tile outline follows the first scan netlist's area times the measured growth, over 0.58.
+     - tile utilization from the floorplan check (runs/)
+   * - R9
+     - Counting the reject register and the west-edge register, the verdict reaches ``replay_valid`` at S + 8, not S + 7.
+     - low
+     - The specification counts the pipeline to the pin: S + 8 (S + 9 when the input buffer held a beat).
+     - ``checksum`` (``FIGURE verdict_cycles``), and the bound recomputed for S = 14 and 18 in the specification
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Block 7 fails its residue check while the activation source holds a beat of block 8. Under the plain valid rule the source must keep offering it, the engine takes it as block 7's first beat, and every pixel shifts by one slot with the checksum agreeing.
+     - high
+     - The interface lets each source withdraw or change an offered beat between ``replay_valid`` rising and the handshake, and requires only replayed beats from the handshake on. The engine takes no beat in that time.
+     - ``reject_busy`` (the source holds the beat until the handshake edge); the message protocol model
+   * - C2
+     - A multiplier write to tile 11 followed at once by an apply to the top's node: the apply is decoded before the write has travelled round, and tile 11 copies its old value.
+     - high
+     - The top's node lies at the end of the ring, after tile 11, and the block waits until every tile shows its staged lock.
+     - ``layer`` (apply right after a write to tile 11)
+   * - C3
+     - The active parameters after a core reset alone were undefined. Cleared multipliers give zero-point outputs that pass both checks.
+     - medium
+     - After a core reset the engine holds both input streams until an apply for block 0 is taken; an apply pending at the reset is cancelled.
+     - ``resets``
+   * - C4
+     - An apply that reaches the core just after its block started takes effect at that block's replay, or 65,536 blocks later.
+     - medium
+     - Such an apply is late: refused at once and reported in ``APPLY_STATUS``.
+     - ``layer`` (late apply)
+   * - C5
+     - Waiting for the flush to reach the far tiles before raising ``replay_valid`` puts the verdict at 27 cycles against 25.
+     - medium
+     - ``replay_valid`` rises straight from the reject register; ready stays low after the handshake until the flush is over.
+     - ``checksum`` (``FIGURE verdict_cycles``); the pipeline protocol model
