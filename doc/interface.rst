@@ -1,7 +1,7 @@
 Santolina-CONV interface
 ========================
 
-This is what the engine shows at its ports and registers. The arithmetic and the block schedule behind it are in the specification. Sizes are given for the build's ``SLOTS`` value S (16), with 4S output entries per tile.
+This is what the engine shows at its ports and registers. The arithmetic and the block schedule behind it are in the specification. Sizes are given for the build's ``SLOTS`` value S (18), with 4S output entries per tile.
 
 Clocks and resets
 -----------------
@@ -160,7 +160,7 @@ A frame is three bytes on consecutive cycles with ``ring_in_valid`` high: comman
      - node
      - 0 to 11: tile; 12: top; 13 to 15: no node
 
-The addressed node writes the data byte into the register, or for a read replaces it with the register's value, and sets the done bit. A frame to an address that has no register, or to node 13 to 15, comes back with done clear and its data unchanged. Bits of a register that are not listed read as 0 and ignore writes.
+The node named in the command byte sets the done bit as the command byte passes, and then writes the data byte into the addressed register, or for a read replaces the data byte with the register's value. A frame to an address that has no register comes back with done set and its data unchanged, and a frame to node 13 to 15 with done clear. Bits of a register that are not listed read as 0 and ignore writes.
 
 Top node (node 12)
 ~~~~~~~~~~~~~~~~~~
@@ -332,7 +332,7 @@ After a core reset there are no active parameters. The engine holds ``act_ready`
 Injection
 ~~~~~~~~~
 
-A tile's injection flips bit ``INJ_BIT`` of the requantizer's product for the first drain of entry ``INJ_ENTRY`` that follows the arming, once. The top's injection flips bit ``INJ_BIT`` of the twelve tiles' total for slot ``INJ_SLOT`` at the first checksum compare of that slot that follows the arming, once. Writes to ``INJ_ENTRY``, ``INJ_SLOT`` or ``INJ_BIT`` while armed are dropped. A correct engine then rejects the affected block and replays it, and the replay passes.
+A tile's injection flips bit ``INJ_BIT`` of the requantizer's product for the first drain of entry ``INJ_ENTRY`` that follows the arming, once. A value of ``INJ_BIT`` from 44 to 63 flips nothing but still uses up the arming. Writing ``INJ_ARM`` with bit 0 clear has no effect. The top's injection flips bit ``INJ_BIT`` of the twelve tiles' total for slot ``INJ_SLOT`` at the first checksum compare of that slot that follows the arming, once. Writes to ``INJ_ENTRY``, ``INJ_SLOT`` or ``INJ_BIT`` while armed are dropped. A correct engine then rejects the affected block and replays it, and the replay passes.
 
 Test
 ----
@@ -374,11 +374,11 @@ Requests that meet
    * - ring write to a staged register while its tile is locked
      - dropped, ``STATUS`` bit 1 set
    * - ``APPLY`` written while an apply is pending
-     - refused, ``APPLY_STATUS`` bit 4 set, the pending one goes on
+     - refused, ``APPLY_STATUS`` bit 4 set, the pending one goes on; tiles that had already unlocked lock again and stay locked until the next apply that is not refused has ended, so the host waits for ``APPLY_STATUS`` bit 0 to fall before writing ``APPLY`` again
    * - apply naming a block that has started, or that is only replayed
      - late, nothing changes
    * - ring reset while an apply is pending
-     - the command is dropped with its outcome, and the core keeps its active values; if the core had already taken it, the new values stay in force
+     - the command is dropped with its outcome, and the core keeps its active values; if the core had already taken it, the new values stay in force; a ring reset within three core cycles of an apply with take can leave a tile with partly reset values, so the host applies again after a ring reset
    * - core reset while an apply is pending
      - cancelled
    * - injection register written while armed
@@ -433,7 +433,7 @@ Tile partition
      - in
      - activation beat
    * - ``ctl_slot``
-     - 4
+     - 5
      - in
      - pixel slot of an accumulate, sum or drain operation
    * - ``ctl_first``
@@ -461,7 +461,7 @@ Tile partition
      - in
      - apply operation; take: copy the staged parameters, else only unlock
    * - ``ctl_rel``, ``ctl_rel_entry``
-     - 1, 6
+     - 1, 7
      - in
      - release read of an output entry
    * - ``wgt_valid``, ``wgt_wsel``

@@ -6,7 +6,7 @@ Santolina-CONV computes 48 output channels of an INT8 convolution for a block of
 Arithmetic
 ----------
 
-Tile t owns channels 4t to 4t + 3. A weight set is one slice of eight reduction inputs for all 48 channels. A block is S pixel slots at depth K, a multiple of 8 from 8 to 4,096, processed as K/8 weight sets.
+Tile t owns channels 4t to 4t + 3. S is the package parameter ``SLOTS``, 18 in this build: the first synthesis of the tile at S = 16 gave 16,946 cells against the plan's 28,000, and one slot moves only about 300 cells, so S was set to the top of its range of 14 to 18 (runs/). A weight set is one slice of eight reduction inputs for all 48 channels. A block is S pixel slots at depth K, a multiple of 8 from 8 to 4,096, processed as K/8 weight sets.
 
 For channel c, pixel slot s and set j, with weights w and activations a as signed bytes:
 
@@ -69,7 +69,7 @@ The top's sequencer issues one operation a cycle to all tiles through the distri
      - 4S release reads, overlapped with the next block
      - the block has committed, and the output collector has a free entry
 
-A block therefore takes K·S/8 + 5S cycles of the stream, and the sustained block time is that with no bubble, within the limit of K·S/8 + 5S + 9 (1,241 at S = 16 and K = 576). The activation input buffer fills while the drain runs, so the next block's first accumulate follows the last drain in the next cycle. The weights of the next block's first set load into the free buffer during the current block's last set, and its second set into the other buffer once the last accumulate of the current block has been issued.
+A block therefore takes K·S/8 + 5S cycles of the stream, and the sustained block time is that with no bubble, within the limit of K·S/8 + 5S + 9 (1,395 at S = 18 and K = 576). The activation input buffer fills while the drain runs, so the next block's first accumulate follows the last drain in the next cycle. The weights of the next block's first set load into the free buffer during the current block's last set, and its second set into the other buffer once the last accumulate of the current block has been issued.
 
 Weight sets are double-buffered in every tile and in the checksum lane. A buffer is free from the cycle after the last accumulate that uses it has been issued. Its set is complete when all thirteen beats have been issued to it.
 
@@ -98,7 +98,7 @@ The checksum verdict of a block follows its last accumulator write W:
    * - W + S + 7
      - ``replay_valid`` register at the west edge
 
-``replay_valid`` is therefore seen high at edge W + S + 8, or S + 9 after the beat's handshake-derived write time when the input buffer held a beat. The limit is S + 9 (25 at S = 16). The block's checksum decision is taken once, after its last slot, so the time is the same wherever the mismatch lies. At S = 14 and 18 the same pipeline gives 22 and 26 against limits of 23 and 27.
+``replay_valid`` is therefore seen high at edge W + S + 8, or S + 9 after the beat's handshake-derived write time when the input buffer held a beat. The limit is S + 9 (27 at S = 18). The block's checksum decision is taken once, after its last slot, so the time is the same wherever the mismatch lies. At S = 14 and 16 the same pipeline gives 22 and 24 against limits of 23 and 25.
 
 A drained entry's residue verdict reaches the hub at tile edge 11 plus the two spine stages. The block commits when its checksum verdict passed and all 4S verdicts of every tile passed.
 

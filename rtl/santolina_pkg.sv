@@ -1,7 +1,7 @@
 package santolina_pkg;
 
   // block geometry
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 18;
   localparam int TILES = 12;
   localparam int TILE_CHANNELS = 4;
   localparam int CHANNELS = TILES * TILE_CHANNELS;
