@@ -353,15 +353,15 @@ Test
      - in
      - bypasses the reset synchronizers and enables the scan outputs
    * - ``scan_in``
-     - 132
+     - 160
      - in
      - chain inputs
    * - ``scan_out``
-     - 132
+     - 160
      - out
      - chain outputs, low while ``test_mode`` is low
 
-Chains 0 to 119 are the tiles' (tile t has chains 10t to 10t + 9, of which the last is on ``ring_clk``). Chains 120 to 130 are the top's on ``clk`` and chain 131 the top's on ``ring_clk``. Each holds at most 500 flops. In functional use ``scan_en`` and ``test_mode`` are low.
+Chains 0 to 143 are the tiles' (tile t has chains 12t to 12t + 11, of which the last is on ``ring_clk``). Chains 144 to 158 are the top's on ``clk`` and chain 159 the top's on ``ring_clk``. Each holds at most 500 flops. In functional use ``scan_en`` and ``test_mode`` are low.
 
 Requests that meet
 ------------------
@@ -501,9 +501,9 @@ Tile partition
      - in
      - test controls
    * - ``scan_in``, ``scan_out``
-     - 10, 10
+     - 12, 12
      - in, out
-     - chains 0 to 8 on ``clk``, chain 9 on ``ring_clk``
+     - chains 0 to 10 on ``clk``, chain 11 on ``ring_clk``
 
 At most one of ``act_valid``, ``ctl_sum``, ``ctl_drain`` and ``ctl_apply`` is high in a cycle. ``ctl_rel`` and ``wgt_valid`` are independent of them and of each other.
 

@@ -48,8 +48,8 @@ package santolina_pkg;
   localparam int OUT_FIFO_DEPTH = 8;
 
   // scan
-  localparam int TILE_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS = 12;
+  localparam int TILE_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 16;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // register ring

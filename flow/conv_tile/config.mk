@@ -1,0 +1,45 @@
+TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TILE_PROJECT_DIR := $(abspath $(TILE_FLOW_DIR)/../..)
+
+export DESIGN_NAME = conv_tile
+export DESIGN_NICKNAME = conv_tile
+export PLATFORM = asap7
+export WORK_HOME = $(TILE_PROJECT_DIR)/build/conv_tile
+
+# synthesis runs ahead of the flow, which takes its netlist
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/conv_tile.v
+export SDC_FILE = $(TILE_PROJECT_DIR)/constraints/conv_tile_func.sdc
+export TILE_SDC_FILES = $(TILE_PROJECT_DIR)/constraints/conv_tile_func.sdc \
+                        $(TILE_PROJECT_DIR)/constraints/conv_tile_shift.sdc
+
+# slow corner and the three flavours that synthesis mixes, of which the first gives taps and fill
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# floorplan: a square core sized from the scan netlist, with the growth from
+# the scan netlist to routing (15% until measured) at 58% utilization
+export TILE_GROWTH = 1.15
+export TILE_UTILIZATION = 0.58
+export TILE_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.66
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/slicing.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/flow_checks.tcl
+export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/repair.tcl
+
+# scan: chains 0 to 10 on the core clock, chain 11 on the ring clock
+export TILE_SCAN_CHAINS = 12
+export TILE_SCAN_CLOCKS = clk 11 ring_clk 1
+export TILE_SCAN_MAX_FLOPS = 500
+export TILE_SCAN_BUFFER = BUFx4_ASAP7_75t_R
+export TILE_SCAN_FANOUT = 24
