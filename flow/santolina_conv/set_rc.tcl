@@ -1,0 +1,6 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the platform leaves the mesh layers without resistance, which stops the
+# drop analysis (PSM-0021); values of the extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
