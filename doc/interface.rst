@@ -160,7 +160,7 @@ A frame is three bytes on consecutive cycles with ``ring_in_valid`` high: comman
      - node
      - 0 to 11: tile; 12: top; 13 to 15: no node
 
-The node named in the command byte sets the done bit as the command byte passes, and then writes the data byte into the addressed register, or for a read replaces the data byte with the register's value. A frame to an address that has no register comes back with done set and its data unchanged, and a frame to node 13 to 15 with done clear. Bits of a register that are not listed read as 0 and ignore writes.
+The addressed node writes the data byte into the register, or for a read replaces it with the register's value, and sets the done bit. A tile node sets the done bit as the command byte passes, before it has seen the address, so a frame to a tile address that has no register comes back with done set and its data unchanged. The top's node, the last on the ring, sets it only for an address that has a register. A frame to node 13 to 15 comes back with done clear. Bits of a register that are not listed read as 0 and ignore writes. The ring takes frames from the tenth ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 Top node (node 12)
 ~~~~~~~~~~~~~~~~~~
@@ -204,7 +204,7 @@ The top's node lies at the end of the ring, after tile 11, so every frame that w
      - ``APPLY_STATUS``
      - read, write
      - 0x00
-     - bit 0 pending; bits 1 to 3 the outcome of the last apply, one-hot: taken, late, cancelled; bit 4 refused (sticky); a write clears bit 4
+     - bit 0 pending; bits 1 to 3 the outcome of the last apply that has ended, one-hot: taken, late, cancelled; bit 4 refused (sticky); a write clears bit 4
    * - 0x08
      - ``CSUM_ERRORS``
      - read, write

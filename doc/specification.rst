@@ -209,7 +209,7 @@ Parameters and test hooks
 Parameters and the apply command are described in the interface document. On the core side:
 
 - The top synchronizes the apply request once and latches the block index and depth with it.
-- The command is late if the named block is not ahead of the next block that has never started (by less than 2^15), and is answered at once.
+- The command is late, and is answered at once, if (B - N) mod 2^16 is 2^15 or more, where N is the next block that has never started. An apply for N itself is not late.
 - Otherwise the sequencer waits until block B is next. It holds B's first accumulate until block B - 1 has committed and every tile shows ``res_staged``, then issues an apply operation with take to all tiles and switches K.
 - A late or cancelled command still sends an apply operation without take once every tile shows ``res_staged``, so that the tiles unlock.
 - After a core reset the engine is not configured, and both input streams stay stopped until an apply for block 0 is taken. A request that is already present when the core comes out of reset is cancelled.

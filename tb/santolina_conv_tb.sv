@@ -1,0 +1,1554 @@
+module santolina_conv_tb;
+
+  import santolina_pkg::*;
+  import santolina_model::*;
+  import santolina_stimulus::*;
+
+  localparam int BEATS = 4 * SLOTS;
+  localparam int ACCUMULATE_LATENCY = 8;
+  localparam int RING_LATENCY = 14;
+  localparam int APPLY_TAKEN = 1;
+  localparam int APPLY_LATE = 2;
+  localparam int APPLY_CANCELLED = 4;
+
+  // DEPTH_LO resets to 0x47, which is K = 576
+  localparam int RESET_DEPTH = 576;
+
+  typedef enum int {
+    OUT_ALWAYS,
+    OUT_RANDOM,
+    OUT_STALLS,
+    OUT_TOGGLE,
+    OUT_LOW
+  } out_mode_t;
+
+  typedef enum int {
+    WAIT_HOLD,
+    WAIT_WITHDRAW,
+    WAIT_CHANGE,
+    WAIT_MIXED
+  } wait_mode_t;
+
+  typedef struct {
+    logic [7:0] command;
+    logic [7:0] address;
+    logic [7:0] data;
+  } ring_frame_t;
+
+  typedef struct {
+    bit         valid;
+    logic [7:0] data;
+    bit         first;
+  } ring_slot_t;
+
+  typedef struct {
+    ring_frame_t frame;
+    int          length;
+    longint      arrival;
+  } ring_reply_t;
+
+  // ports
+  logic                  clk = 1'b0;
+  logic                  rst_n = 1'b0;
+  logic                  ring_clk = 1'b0;
+  logic                  ring_rst_n = 1'b0;
+  logic                  act_valid = 1'b0;
+  logic                  act_ready;
+  logic [ACT_DATA_W-1:0] act_data = '0;
+  logic                  wgt_valid = 1'b0;
+  logic                  wgt_ready;
+  logic [3:0]            wgt_tile = '0;
+  logic [WGT_DATA_W-1:0] wgt_data = '0;
+  logic                  out_valid;
+  logic                  out_ready = 1'b0;
+  logic [OUT_DATA_W-1:0] out_data;
+  logic                  replay_valid;
+  logic                  replay_ready = 1'b0;
+  logic [BLOCK_W-1:0]    replay_block;
+  logic                  fault;
+  logic                  ring_in_valid = 1'b0;
+  logic [RING_W-1:0]     ring_in_data = '0;
+  logic                  ring_out_valid;
+  logic [RING_W-1:0]     ring_out_data;
+  logic                  scan_en = 1'b0;
+  logic                  test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  santolina_conv dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .act_valid     (act_valid),
+    .act_ready     (act_ready),
+    .act_data      (act_data),
+    .wgt_valid     (wgt_valid),
+    .wgt_ready     (wgt_ready),
+    .wgt_tile      (wgt_tile),
+    .wgt_data      (wgt_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .replay_valid  (replay_valid),
+    .replay_ready  (replay_ready),
+    .replay_block  (replay_block),
+    .fault         (fault),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clocks
+  real     period_ns = 0.943;
+  realtime clk_high = 0.471;
+  realtime clk_low = 0.472;
+
+  initial begin
+    int period_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    clk_high = real'(period_ps / 2) / 1000.0;
+    clk_low = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  // run state
+  string  test_name = "";
+  int     errors = 0;
+  bit     finished = 0;
+  longint clk_edge = 0;
+  longint ring_edge = 0;
+  real    watchdog_us = 150.0;
+
+  function automatic void finish_run();
+    if (finished) return;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    finished = 1;
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    if (finished) return;
+    errors++;
+    $display("ERROR %t (edge %0d): %s", $realtime, clk_edge, text);
+    if (errors >= 12) finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    if (!finished) $display("%t %s", $realtime, text);
+  endfunction
+
+  function automatic void figure(string name, longint value);
+    if (!finished) $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  function automatic void expect_value(string what, longint got, longint expected);
+    if (got != expected) fail($sformatf("%s: read %0d, expected %0d", what, got, expected));
+  endfunction
+
+  always @(posedge clk) clk_edge <= clk_edge + 1;
+  always @(posedge ring_clk) ring_edge <= ring_edge + 1;
+
+  initial begin
+    while ($realtime < watchdog_us * 1000.0) #1000;
+    fail($sformatf("watchdog: the run did not end within %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+  // stimulus and expectations
+  engine_model   engine = new();
+  block_stimulus blocks[$];
+  layer_setting  current_layer;
+  layer_setting  staged_layer;
+
+  // activation source
+  int  act_block = 0;
+  int  act_beat = 0;
+  bit  act_offering = 0;
+  int  act_gap = 0;
+  int  act_gap_percent = 0;
+  int  act_gap_max = 1;
+
+  // weight source
+  int  wgt_block = 0;
+  int  wgt_index = 0;
+  bit  wgt_offering = 0;
+  int  wgt_gap = 0;
+  int  wgt_gap_percent = 0;
+  int  wgt_gap_max = 1;
+  bit  extra_weight_beats = 0;
+
+  // replay responder
+  bit         replay_seen = 0;
+  bit         replay_handshake = 0;
+  bit         replay_handshake_before = 0;
+  int         replay_index = 0;
+  int         replay_delay = 0;
+  int         replay_delay_max = 10;
+  bit         replay_hold = 0;
+  bit         replay_ready_always = 0;
+  wait_mode_t replay_wait_mode = WAIT_MIXED;
+  wait_mode_t current_wait = WAIT_HOLD;
+  int         replay_requests = 0;
+  int         held_across_replay = 0;
+  int         verdict_cycles[$];
+
+  // output sink
+  out_mode_t out_mode = OUT_ALWAYS;
+  int        out_burst = 0;
+  longint    first_beat_edge[$];
+  longint    beats_received = 0;
+  bit        out_waiting = 0;
+  logic [OUT_DATA_W-1:0] out_offered = '0;
+
+  // core state seen at the ports
+  bit     fault_seen = 0;
+  int     fault_offers = 0;
+  bit     apply_written = 0;
+  int     core_reset_edges = 0;
+  int     ring_reset_edges = 0;
+  bit     outputs_checked = 0;
+
+  function automatic logic [ACT_DATA_W-1:0] random_activation();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  // replay requests, answered after a random delay
+  task automatic replay_edge();
+    string text;
+    replay_handshake = replay_valid && replay_ready;
+    if (replay_handshake_before && replay_valid)
+      fail("replay_valid still high in the cycle after the replay handshake");
+    replay_handshake_before = replay_handshake;
+
+    if (replay_valid && !replay_seen) begin
+      replay_seen = 1;
+      replay_index = int'(replay_block);
+      replay_requests++;
+      note($sformatf("replay request for block %0d", replay_index));
+      text = engine.replay_request(replay_index);
+      if (text != "") fail(text);
+      else if (blocks[replay_index].measure_verdict && engine.attempt(replay_index) == 1) begin
+        longint cycles;
+        cycles = clk_edge - (blocks[replay_index].last_activation_edge + ACCUMULATE_LATENCY);
+        if (cycles < 1)
+          fail($sformatf("verdict of block %0d %0d cycles after its last accumulate", replay_index, cycles));
+        verdict_cycles.push_back(int'(cycles));
+        note($sformatf("verdict of block %0d after %0d cycles", replay_index, cycles));
+      end
+      if (act_offering && act_block > replay_index) held_across_replay++;
+      replay_delay = $urandom_range(replay_delay_max);
+      current_wait = replay_wait_mode == WAIT_MIXED ? wait_mode_t'($urandom_range(2)) : replay_wait_mode;
+    end else if (replay_valid && int'(replay_block) != replay_index) begin
+      fail($sformatf("replay_block changed from %0d to %0d before the handshake", replay_index, replay_block));
+    end else if (!replay_valid && replay_seen && rst_n) begin
+      fail("replay_valid fell before the replay handshake");
+      replay_seen = 0;
+    end
+
+    if (replay_handshake) begin
+      replay_seen = 0;
+      if (!replay_ready_always) replay_ready <= 1'b0;
+    end else if (replay_seen && !replay_hold) begin
+      if (replay_delay == 0) replay_ready <= 1'b1;
+      else replay_delay--;
+    end
+    if (replay_ready_always) replay_ready <= 1'b1;
+  endtask
+
+  function automatic string transfer_problem();
+    if (!rst_n) return "during core reset";
+    if (replay_valid) return "while replay_valid is high";
+    if (fault_seen) return "after fault";
+    if (!apply_written) return "before an apply for block 0 was written";
+    return "";
+  endfunction
+
+  task automatic activation_edge();
+    string problem;
+    if (act_valid && act_ready) begin
+      problem = transfer_problem();
+      if (problem != "") fail({"activation beat taken ", problem});
+      else if (!act_offering) fail("activation beat taken while the source was not offering one");
+      else begin
+        if (act_beat == blocks[act_block].record.activation_beats() - 1)
+          blocks[act_block].last_activation_edge = clk_edge;
+        act_beat++;
+        if (act_beat == blocks[act_block].record.activation_beats()) begin
+          act_beat = 0;
+          act_block++;
+        end
+      end
+      act_offering = 0;
+      if (act_gap_percent > int'($urandom_range(99))) act_gap = $urandom_range(act_gap_max, 1);
+    end
+
+    if (replay_handshake) begin
+      act_block = replay_index;
+      act_beat = 0;
+      act_offering = 0;
+      act_gap = 0;
+    end else if (replay_seen && current_wait == WAIT_WITHDRAW) begin
+      act_valid <= 1'b0;
+      act_offering = 0;
+      return;
+    end else if (replay_seen && current_wait == WAIT_CHANGE) begin
+      act_valid <= 1'b1;
+      act_data <= random_activation();
+      act_offering = 0;
+      return;
+    end
+
+    if (act_offering) return;
+    if (act_gap > 0) begin
+      act_gap--;
+      act_valid <= 1'b0;
+    end else if (act_block < blocks.size()) begin
+      act_valid <= 1'b1;
+      act_data <= blocks[act_block].record.activation[act_beat];
+      act_offering = 1;
+    end else begin
+      act_valid <= 1'b0;
+    end
+  endtask
+
+  task automatic weight_edge();
+    string problem;
+    if (wgt_valid && wgt_ready) begin
+      problem = transfer_problem();
+      if (problem != "") fail({"weight beat taken ", problem});
+      else if (!wgt_offering) fail("weight beat taken while the source was not offering one");
+      else begin
+        wgt_index++;
+        if (wgt_index == blocks[wgt_block].weight_order.size()) begin
+          wgt_index = 0;
+          wgt_block++;
+        end
+      end
+      wgt_offering = 0;
+      if (wgt_gap_percent > int'($urandom_range(99))) wgt_gap = $urandom_range(wgt_gap_max, 1);
+    end
+
+    if (replay_handshake) begin
+      wgt_block = replay_index;
+      wgt_index = 0;
+      wgt_offering = 0;
+      wgt_gap = 0;
+    end else if (replay_seen && current_wait == WAIT_WITHDRAW) begin
+      wgt_valid <= 1'b0;
+      wgt_offering = 0;
+      return;
+    end else if (replay_seen && current_wait == WAIT_CHANGE) begin
+      wgt_valid <= 1'b1;
+      wgt_tile <= 4'($urandom_range(TILES));
+      wgt_data <= random_wide();
+      wgt_offering = 0;
+      return;
+    end
+
+    if (wgt_offering) return;
+    if (wgt_gap > 0) begin
+      wgt_gap--;
+      wgt_valid <= 1'b0;
+    end else if (wgt_block < blocks.size()) begin
+      wgt_valid <= 1'b1;
+      wgt_tile <= blocks[wgt_block].weight_order[wgt_index].tile;
+      wgt_data <= blocks[wgt_block].weight_data(wgt_index, engine.attempt(wgt_block));
+      wgt_offering = 1;
+    end else begin
+      wgt_valid <= 1'b0;
+    end
+  endtask
+
+  task automatic output_edge();
+    string text;
+    if (out_waiting && rst_n && (out_valid !== 1'b1 || out_data !== out_offered))
+      fail("out_valid or out_data changed before the output beat was taken");
+    out_waiting = out_valid && !out_ready && rst_n;
+    out_offered = out_data;
+    if (out_valid && out_ready) begin
+      if (!rst_n) fail("output beat during core reset");
+      if (engine.out_beat == 0) first_beat_edge.push_back(clk_edge);
+      text = engine.output_taken(out_data);
+      if (text != "") fail(text);
+      beats_received++;
+    end
+
+    case (out_mode)
+      OUT_ALWAYS: out_ready <= 1'b1;
+      OUT_LOW: out_ready <= 1'b0;
+      OUT_TOGGLE: out_ready <= !out_ready;
+      OUT_RANDOM: out_ready <= $urandom_range(3) != 0;
+      OUT_STALLS: begin
+        if (out_burst > 0) begin
+          out_burst--;
+        end else if (out_ready) begin
+          out_ready <= 1'b0;
+          out_burst = $urandom_range(400, 20);
+        end else begin
+          out_ready <= 1'b1;
+          out_burst = $urandom_range(60, 1);
+        end
+      end
+    endcase
+  endtask
+
+  // port rules that hold in every cycle
+  task automatic control_edge();
+    if (!rst_n) begin
+      core_reset_edges++;
+      if (core_reset_edges >= 2 && {act_ready, wgt_ready, out_valid, replay_valid, fault} !== 5'b0)
+        fail($sformatf("control outputs %b during core reset (act_ready, wgt_ready, out_valid, replay_valid, fault)",
+                       {act_ready, wgt_ready, out_valid, replay_valid, fault}));
+      return;
+    end
+
+    if (outputs_checked && $isunknown({act_ready, wgt_ready, out_valid, replay_valid, fault, replay_block}))
+      fail("unknown value on a control output");
+    if (scan_out !== '0) fail($sformatf("scan_out is %h while test_mode is low", scan_out));
+
+    if (fault && !fault_seen) begin
+      string text;
+      fault_seen = 1;
+      note("fault raised");
+      text = engine.fault_raised();
+      if (text != "") fail(text);
+    end else if (!fault && fault_seen) begin
+      fail("fault fell without a core reset");
+      fault_seen = 0;
+    end
+    if (fault_seen && act_valid && wgt_valid) fault_offers++;
+  endtask
+
+  always @(posedge clk) begin
+    if (!finished) begin
+      replay_edge();
+      activation_edge();
+      weight_edge();
+      output_edge();
+      control_edge();
+    end
+  end
+
+  // register ring host
+  ring_slot_t  ring_tx[$];
+  longint      ring_sent_edge[$];
+  ring_reply_t ring_rx[$];
+  logic [7:0]  ring_run[$];
+  longint      ring_run_edge = 0;
+
+  function automatic void take_ring_run();
+    ring_reply_t reply;
+    reply.frame.command = ring_run[0];
+    reply.frame.address = ring_run.size() > 1 ? ring_run[1] : 8'h00;
+    reply.frame.data = ring_run.size() > 2 ? ring_run[2] : 8'h00;
+    reply.length = ring_run.size();
+    reply.arrival = ring_run_edge;
+    ring_rx.push_back(reply);
+    ring_run.delete();
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (!finished) begin
+      if (!ring_rst_n) begin
+        ring_reset_edges++;
+        if (ring_reset_edges >= 2 && ring_out_valid !== 1'b0) fail("ring_out_valid high during ring reset");
+      end else begin
+        if (ring_out_valid === 1'b1) begin
+          if (ring_run.size() == 0) ring_run_edge = ring_edge;
+          ring_run.push_back(ring_out_data);
+          if (ring_run.size() == 3) take_ring_run();
+        end else if (ring_run.size() != 0) begin
+          take_ring_run();
+        end else if (ring_out_valid !== 1'b0 && outputs_checked) begin
+          fail("ring_out_valid unknown");
+        end
+      end
+
+      if (ring_tx.size() != 0) begin
+        ring_slot_t slot;
+        slot = ring_tx.pop_front();
+        ring_in_valid <= slot.valid;
+        ring_in_data <= slot.data;
+        if (slot.first) ring_sent_edge.push_back(ring_edge + 1);
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= '0;
+      end
+    end
+  end
+
+  function automatic ring_frame_t ring_frame(bit read, int node, int address, int data);
+    ring_frame_t frame;
+    frame.command = {read, 3'b000, 4'(node)};
+    frame.address = 8'(address);
+    frame.data = 8'(data);
+    return frame;
+  endfunction
+
+  function automatic string frame_text(ring_frame_t frame);
+    return $sformatf("%s node %0d address %h data %h", frame.command[7] ? "read" : "write", frame.command[3:0],
+                     frame.address, frame.data);
+  endfunction
+
+  // one process carries out every exchange, because the simulator inlines each task call and large callers
+  // multiply its build time
+  ring_frame_t ring_request[$];
+  bit          ring_request_back_to_back = 0;
+  bit          ring_request_done = 1;
+  ring_reply_t ring_result[$];
+  int          ring_requests = 0;
+  int          ring_completed = 0;
+
+  task automatic ring_exchange(input ring_frame_t frames[$], input bit back_to_back, input bit done,
+                               output ring_reply_t replies[$]);
+    wait (ring_completed == ring_requests);
+    ring_request = frames;
+    ring_request_back_to_back = back_to_back;
+    ring_request_done = done;
+    ring_requests++;
+    wait (ring_completed == ring_requests);
+    replies = ring_result;
+  endtask
+
+  // sends the frames, waits for all of them to come back, checks the latency and the replies
+  initial begin
+    longint deadline;
+    forever begin
+      wait (ring_requests != ring_completed);
+      ring_result.delete();
+      if (ring_rx.size() != 0) begin
+        fail($sformatf("%0d ring frames came back that were not sent", ring_rx.size()));
+        ring_rx.delete();
+      end
+      while (ring_tx.size() != 0) @(posedge ring_clk);
+      ring_sent_edge.delete();
+      foreach (ring_request[i]) begin
+        ring_tx.push_back('{1'b1, ring_request[i].command, 1'b1});
+        ring_tx.push_back('{1'b1, ring_request[i].address, 1'b0});
+        ring_tx.push_back('{1'b1, ring_request[i].data, 1'b0});
+        if (!ring_request_back_to_back || i == ring_request.size() - 1) ring_tx.push_back('{1'b0, 8'h00, 1'b0});
+      end
+      deadline = ring_edge + 4 * ring_request.size() + RING_LATENCY + 40;
+      while (ring_rx.size() < ring_request.size() && ring_edge < deadline) @(posedge ring_clk);
+      repeat (2) @(posedge ring_clk);
+      if (ring_rx.size() < ring_request.size())
+        fail($sformatf("%0d of %0d ring frames came back, first %s", ring_rx.size(), ring_request.size(),
+                       frame_text(ring_request[0])));
+      foreach (ring_rx[i]) begin
+        if (i >= ring_request.size()) begin
+          fail("more ring frames came back than were sent");
+          break;
+        end
+        if (ring_rx[i].length != 3) begin
+          fail($sformatf("%s came back cut short", frame_text(ring_request[i])));
+        end else begin
+          if (ring_rx[i].arrival - ring_sent_edge[i] != RING_LATENCY)
+            fail($sformatf("%s came back after %0d ring cycles", frame_text(ring_request[i]),
+                           ring_rx[i].arrival - ring_sent_edge[i]));
+          if (reply_matches(ring_request[i], ring_rx[i], ring_request_done)) ring_result.push_back(ring_rx[i]);
+        end
+      end
+      ring_rx.delete();
+      ring_completed++;
+    end
+  end
+
+  // a reply carries the done bit as given, the frame's command and address, and its data unless a read was done
+  function automatic bit reply_matches(ring_frame_t sent, ring_reply_t reply, bit done);
+    logic [7:0] command;
+    command = sent.command | (done ? 8'h40 : 8'h00);
+    if (reply.frame.command != command || reply.frame.address != sent.address) begin
+      fail($sformatf("%s came back as command %h address %h data %h, expected command %h", frame_text(sent),
+                     reply.frame.command, reply.frame.address, reply.frame.data, command));
+      return 0;
+    end
+    if ((!sent.command[7] || !done) && reply.frame.data != sent.data) begin
+      fail($sformatf("%s came back with data %h", frame_text(sent), reply.frame.data));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic ring_writes(input ring_frame_t frames[$]);
+    ring_reply_t replies[$];
+    ring_exchange(frames, 1, 1, replies);
+  endtask
+
+  task automatic ring_write(int node, int address, int data);
+    ring_frame_t frames[$];
+    frames.push_back(ring_frame(0, node, address, data));
+    ring_writes(frames);
+  endtask
+
+  // values of frames that failed their checks read as -1
+  task automatic ring_reads(input ring_frame_t frames[$], output int values[$]);
+    ring_reply_t replies[$];
+    ring_exchange(frames, 1, 1, replies);
+    values.delete();
+    foreach (frames[i]) values.push_back(replies.size() == frames.size() ? int'(replies[i].frame.data) : -1);
+  endtask
+
+  task automatic ring_read(int node, int address, output int value);
+    ring_frame_t frames[$];
+    int values[$];
+    frames.push_back(ring_frame(1, node, address, 0));
+    ring_reads(frames, values);
+    value = values[0];
+  endtask
+
+  task automatic expect_register(string what, int node, int address, int expected);
+    int value;
+    ring_read(node, address, value);
+    expect_value(what, value, expected);
+  endtask
+
+  // a frame that must come back with its data untouched; a tile node sets done
+  // on its address alone, the top's node and nodes 13 to 15 leave it clear
+  task automatic expect_no_register(int node, int address, bit read);
+    ring_frame_t frames[$];
+    ring_reply_t replies[$];
+    bit done;
+    done = node < TILES;
+    frames.push_back(ring_frame(read, node, address, $urandom_range(255)));
+    ring_exchange(frames, 0, done, replies);
+  endtask
+
+  // parameters and apply
+
+  function automatic int depth_code(int depth);
+    return depth / INPUTS - 1;
+  endfunction
+
+  // frames for the registers of one channel that differ from the staged ones
+  function automatic void add_channel_frames(ref ring_frame_t frames[$], input int channel,
+                                             input channel_params_t params, input channel_params_t staged,
+                                             input bit everything);
+    int node;
+    int base;
+    node = channel / TILE_CHANNELS;
+    base = 8 * (channel % TILE_CHANNELS);
+    if (everything || params.multiplier[7:0] != staged.multiplier[7:0])
+      frames.push_back(ring_frame(0, node, base + TILE_REG_MULT_LO, params.multiplier & 8'hff));
+    if (everything || params.multiplier[15:8] != staged.multiplier[15:8])
+      frames.push_back(ring_frame(0, node, base + TILE_REG_MULT_HI, params.multiplier >> 8));
+    if (everything || params.shift != staged.shift)
+      frames.push_back(ring_frame(0, node, base + TILE_REG_SHIFT, params.shift));
+    if (everything || params.zero != staged.zero)
+      frames.push_back(ring_frame(0, node, base + TILE_REG_ZERO, params.zero & 8'hff));
+    if (everything || params.relu != staged.relu)
+      frames.push_back(ring_frame(0, node, base + TILE_REG_RELU, params.relu));
+  endfunction
+
+  // writes the staged registers that differ from what is staged
+  task automatic stage_layer(layer_setting layer, bit everything = 0);
+    ring_frame_t frames[$];
+    int code;
+    code = depth_code(layer.depth);
+    if (everything || staged_layer.depth != layer.depth) begin
+      frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_DEPTH_LO, code & 8'hff));
+      frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_DEPTH_HI, code >> 8));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      add_channel_frames(frames, c, layer.channel[c], staged_layer.channel[c], everything);
+    if (frames.size() != 0) ring_writes(frames);
+    staged_layer = layer.copy();
+  endtask
+
+  task automatic issue_apply(int block);
+    ring_write(TOP_NODE, TOP_REG_APPLY_LO, block & 8'hff);
+    ring_write(TOP_NODE, TOP_REG_APPLY_HI, (block >> 8) & 8'hff);
+    if (block == 0) apply_written = 1;
+    ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
+  endtask
+
+  function automatic bit any_locked(int values[$]);
+    foreach (values[t])
+      if (values[t] < 0 || values[t][0]) return 1;
+    return 0;
+  endfunction
+
+  // waits for the pending bit to fall, checks the outcome and that every tile has unlocked
+  task automatic await_apply(int outcome, string what);
+    int value;
+    int tries;
+    ring_frame_t frames[$];
+    int values[$];
+    tries = 0;
+    do begin
+      ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, value);
+      tries++;
+    end while (value >= 0 && value[0] && tries < 400);
+    if (value < 0 || value[0]) begin
+      fail($sformatf("%s: apply still pending after %0d reads", what, tries));
+      return;
+    end
+    if (value[3:1] != outcome[2:0])
+      fail($sformatf("%s: APPLY_STATUS %h, expected outcome %b", what, value, outcome[2:0]));
+
+    for (int t = 0; t < TILES; t++) frames.push_back(ring_frame(1, t, TILE_REG_STATUS, 0));
+    tries = 0;
+    do begin
+      ring_reads(frames, values);
+      tries++;
+    end while (values.size() == TILES && any_locked(values) && tries < 20);
+    foreach (values[t])
+      if (values[t] < 0 || values[t][0]) fail($sformatf("%s: tile %0d still locked (STATUS %h)", what, t, values[t]));
+  endtask
+
+  task automatic apply_now(int block, int outcome, string what);
+    issue_apply(block);
+    await_apply(outcome, what);
+  endtask
+
+  // blocks
+
+  function automatic int add_block(block_stimulus block);
+    blocks.push_back(block);
+    return engine.append(block.record, block.rejects);
+  endfunction
+
+  function automatic block_stimulus new_block();
+    return random_block(current_layer, extra_weight_beats);
+  endfunction
+
+  function automatic int add_blocks(int count);
+    for (int i = 0; i < count; i++) void'(add_block(new_block()));
+    return blocks.size();
+  endfunction
+
+  // a block whose column sum in one set is wrong for the first attempts
+  function automatic int add_bad_block(int attempts, int set = -1, bit measure = 1, bit slot_zero_only = 0);
+    block_stimulus block;
+    int bad_set;
+    int k;
+    block = new_block();
+    bad_set = set >= 0 ? set : block.record.sets - 1;
+    k = $urandom_range(INPUTS - 1);
+    if (slot_zero_only) block.isolate_slot_zero(bad_set, k);
+    if (!block.corrupt_checksum(bad_set, attempts, k)) fail("a wrong column sum that the model does not see");
+    block.measure_verdict = measure;
+    return add_block(block);
+  endfunction
+
+  function automatic int add_rejected_block(int rejects);
+    block_stimulus block;
+    block = new_block();
+    block.rejects = rejects;
+    return add_block(block);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_drained(string what, int max_cycles = 60000);
+    longint deadline;
+    deadline = clk_edge + max_cycles;
+    while (!(engine.drained() && engine.rejects_complete() && !replay_seen) && clk_edge < deadline && !finished)
+      @(posedge clk);
+    if (!(engine.drained() && engine.rejects_complete()))
+      fail($sformatf("%s: %0d of %0d blocks left, %0d replay requests, within %0d cycles", what, engine.out_block,
+                     engine.blocks_to_leave(), replay_requests, max_cycles));
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_for(ref bit flag, input string what, input int max_cycles);
+    longint deadline;
+    deadline = clk_edge + max_cycles;
+    while (!flag && clk_edge < deadline) @(posedge clk);
+    if (!flag) fail($sformatf("%s did not happen within %0d cycles", what, max_cycles));
+  endtask
+
+  // resets
+
+  function automatic void forget_core_state();
+    engine.reset();
+    blocks.delete();
+    act_block = 0;
+    act_beat = 0;
+    act_offering = 0;
+    act_gap = 0;
+    wgt_block = 0;
+    wgt_index = 0;
+    wgt_offering = 0;
+    wgt_gap = 0;
+    replay_seen = 0;
+    replay_handshake_before = 0;
+    fault_seen = 0;
+    apply_written = 0;
+    out_waiting = 0;
+    first_beat_edge.delete();
+  endfunction
+
+  function automatic void check_core_outputs_low(string when);
+    if ({act_ready, wgt_ready, out_valid, replay_valid, fault} !== 5'b0)
+      fail($sformatf("%s: control outputs %b (act_ready, wgt_ready, out_valid, replay_valid, fault)", when,
+                     {act_ready, wgt_ready, out_valid, replay_valid, fault}));
+  endfunction
+
+  // asserted between edges, so the outputs must fall without a clock edge
+  task automatic core_reset_start();
+    @(posedge clk);
+    #(clk_low * 0.5);
+    rst_n = 1'b0;
+    core_reset_edges = 0;
+    forget_core_state();
+    #0.01;
+    check_core_outputs_low("core reset asserted");
+  endtask
+
+  task automatic core_reset_end();
+    while (core_reset_edges < 5) @(posedge clk);
+    #(clk_high * 0.5);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse();
+    core_reset_start();
+    core_reset_end();
+  endtask
+
+  function automatic void forget_ring_state();
+    ring_tx.delete();
+    ring_rx.delete();
+    ring_run.delete();
+    ring_sent_edge.delete();
+    staged_layer = new(RESET_DEPTH);
+  endfunction
+
+  task automatic ring_reset_start();
+    @(posedge ring_clk);
+    #3.7;
+    ring_rst_n = 1'b0;
+    ring_reset_edges = 0;
+    forget_ring_state();
+    #0.01;
+    if (ring_out_valid !== 1'b0) fail("ring_out_valid did not fall as the ring reset was asserted");
+  endtask
+
+  // released just before an edge, with the first byte of a probe frame already on the ring when asked
+  task automatic ring_reset_end(bit probe = 0);
+    while (ring_reset_edges < 5) @(posedge ring_clk);
+    #2.9;
+    if (probe) begin
+      ring_tx.push_back('{1'b1, 8'h8c, 1'b0});
+      ring_tx.push_back('{1'b1, TOP_REG_ID, 1'b0});
+      ring_tx.push_back('{1'b1, 8'h00, 1'b0});
+    end
+    @(posedge ring_clk);
+    #9.0;
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic start_run(layer_setting layer);
+    forget_core_state();
+    forget_ring_state();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #2.9;
+    ring_rst_n = 1'b1;
+
+    // the ring has no ready, and its entry stage leaves reset a few cycles after ring_rst_n
+    repeat (10) @(posedge ring_clk);
+    @(posedge clk);
+    #(clk_high * 0.5);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    outputs_checked = 1;
+    current_layer = layer.copy();
+    stage_layer(layer);
+    apply_now(0, APPLY_TAKEN, "first apply");
+  endtask
+
+  // changes the layer from block "first" on: stage, apply, and the blocks that follow use it
+  task automatic change_layer(layer_setting layer, int first);
+    stage_layer(layer);
+    issue_apply(first);
+    current_layer = layer.copy();
+  endtask
+
+  function automatic layer_setting random_layer(int depth, bit extremes);
+    layer_setting layer;
+    layer = new(depth);
+    layer.randomize_channels(extremes);
+    return layer;
+  endfunction
+
+  function automatic layer_setting quick_layer(int depth);
+    layer_setting layer;
+    layer = new(depth);
+    layer.randomize_quick();
+    return layer;
+  endfunction
+
+  function automatic layer_setting varied_layer(int depth, int count);
+    layer_setting layer;
+    layer = current_layer.copy();
+    layer.depth = depth;
+    layer.vary_channels(count, 1);
+    return layer;
+  endfunction
+
+  task automatic expect_counters(string when, int csum_errors, int replays, int faults);
+    ring_frame_t frames[$];
+    int values[$];
+    frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_CSUM_ERRORS, 0));
+    frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_REPLAYS, 0));
+    frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_FAULTS, 0));
+    ring_reads(frames, values);
+    expect_value({when, ": CSUM_ERRORS"}, values[0], csum_errors);
+    expect_value({when, ": REPLAYS"}, values[1], replays);
+    expect_value({when, ": FAULTS"}, values[2], faults);
+  endtask
+
+  task automatic expect_residue_errors(string when, int counts[TILES]);
+    ring_frame_t frames[$];
+    int values[$];
+    for (int t = 0; t < TILES; t++) frames.push_back(ring_frame(1, t, TILE_REG_RES_ERRORS, 0));
+    ring_reads(frames, values);
+    foreach (values[t]) expect_value($sformatf("%s: RES_ERRORS of tile %0d", when, t), values[t], counts[t]);
+  endtask
+
+  // arms a tile's product flip while the engine is idle, so that the next block takes it
+  task automatic arm_tile_injection(int tile, int entry, int bit_index);
+    ring_frame_t frames[$];
+    frames.push_back(ring_frame(0, tile, TILE_REG_INJ_ENTRY, entry));
+    frames.push_back(ring_frame(0, tile, TILE_REG_INJ_BIT, bit_index));
+    frames.push_back(ring_frame(0, tile, TILE_REG_INJ_ARM, 1));
+    ring_writes(frames);
+    expect_register($sformatf("tile %0d INJ_ARM after arming", tile), tile, TILE_REG_INJ_ARM, 1);
+  endtask
+
+  task automatic arm_top_injection(int slot, int bit_index);
+    ring_frame_t frames[$];
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_INJ_SLOT, slot));
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_INJ_BIT, bit_index));
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_INJ_ARM, 1));
+    ring_writes(frames);
+    expect_register("top INJ_ARM after arming", TOP_NODE, TOP_REG_INJ_ARM, 1);
+  endtask
+
+  function automatic longint block_interval(int first, int last);
+    longint worst;
+    worst = 0;
+    if (first_beat_edge.size() <= last) begin
+      fail($sformatf("only %0d blocks left, %0d needed for the measure", first_beat_edge.size(), last + 1));
+      return 0;
+    end
+    for (int b = first + 1; b <= last; b++)
+      if (first_beat_edge[b] - first_beat_edge[b - 1] > worst) worst = first_beat_edge[b] - first_beat_edge[b - 1];
+    return worst;
+  endfunction
+
+  // tests
+
+  task automatic test_workload();
+    longint cycles;
+    int depth;
+    depth = 576;
+    start_run(random_layer(depth, 0));
+    out_mode = OUT_ALWAYS;
+    void'(add_blocks(8));
+    wait_drained("workload");
+    cycles = block_interval(2, 7);
+    figure("depth", depth);
+    figure("slots", SLOTS);
+    figure("block_cycles", cycles);
+    if (cycles > depth * SLOTS / 8 + 5 * SLOTS + 9)
+      fail($sformatf("block time %0d cycles, limit %0d", cycles, depth * SLOTS / 8 + 5 * SLOTS + 9));
+    expect_counters("workload", 0, 0, 0);
+  endtask
+
+  task automatic test_stalls();
+    longint cycles;
+    int toggled;
+    start_run(random_layer(8, 0));
+    out_mode = OUT_STALLS;
+    void'(add_blocks(12));
+    void'(add_bad_block(1));
+    void'(add_blocks(9));
+    void'(add_bad_block(1, 0));
+    void'(add_blocks(7));
+    wait_drained("stalls");
+    if (engine.out_block != 30) fail("not every stalled block left");
+
+    out_mode = OUT_TOGGLE;
+    toggled = first_beat_edge.size();
+    void'(add_blocks(16));
+    wait_drained("toggling out_ready");
+    cycles = block_interval(toggled + 4, toggled + 15);
+    figure("block_cycles_k8", cycles);
+    if (cycles > 8 * SLOTS + SLOTS + 5 * SLOTS + 9)
+      fail($sformatf("block time with out_ready toggling %0d cycles", cycles));
+    expect_counters("stalls", 2, 2, 0);
+  endtask
+
+  task automatic test_params();
+    layer_setting layer;
+    int first;
+    act_gap_percent = 15;
+    act_gap_max = 4;
+    wgt_gap_percent = 15;
+    wgt_gap_max = 4;
+    extra_weight_beats = 1;
+    out_mode = OUT_RANDOM;
+    start_run(random_layer(8, 1));
+    void'(add_blocks(6));
+
+    for (int i = 0; i < 3; i++) begin
+      layer = varied_layer(8, 8);
+      first = blocks.size();
+      change_layer(layer, first);
+      void'(add_blocks(6));
+      await_apply(APPLY_TAKEN, $sformatf("layer %0d", i + 1));
+    end
+
+    layer = varied_layer(4096, 24);
+    first = blocks.size();
+    change_layer(layer, first);
+    void'(add_blocks(1));
+    await_apply(APPLY_TAKEN, "layer at K = 4096");
+    wait_drained("params");
+    expect_counters("params", 0, 0, 0);
+  endtask
+
+  task automatic test_checksum();
+    int index;
+    out_mode = OUT_RANDOM;
+    replay_delay_max = 12;
+    start_run(quick_layer(64));
+    void'(add_blocks(1));
+    void'(add_bad_block(1));
+    void'(add_blocks(1));
+    void'(add_bad_block(1, 3, 1, 1));
+    void'(add_blocks(1));
+    wait_drained("wrong column sums");
+
+    // top injection at the last slot, with a write while armed that must be dropped
+    arm_top_injection(SLOTS - 1, $urandom_range(35));
+    ring_write(TOP_NODE, TOP_REG_INJ_SLOT, 0);
+    expect_register("INJ_SLOT written while armed", TOP_NODE, TOP_REG_INJ_SLOT, SLOTS - 1);
+    index = add_rejected_block(1);
+    blocks[index].measure_verdict = 1;
+    void'(add_blocks(1));
+    wait_drained("top injection at the last slot");
+    expect_register("top INJ_ARM after the flip", TOP_NODE, TOP_REG_INJ_ARM, 0);
+    if (verdict_cycles.size() != 3) fail($sformatf("%0d verdicts measured, 3 expected", verdict_cycles.size()));
+    else figure("verdict_cycles", verdict_cycles[2]);
+
+    // the top bit of slot 0, answered at once
+    replay_ready_always = 1;
+    arm_top_injection(0, 35);
+    index = add_rejected_block(1);
+    blocks[index].measure_verdict = 1;
+    void'(add_blocks(1));
+    wait_drained("top injection at slot 0");
+    replay_ready_always = 0;
+
+    foreach (verdict_cycles[i])
+      if (verdict_cycles[i] > SLOTS + 9)
+        fail($sformatf("verdict %0d cycles after the last accumulate, limit %0d", verdict_cycles[i], SLOTS + 9));
+    if (verdict_cycles.size() != 4) fail($sformatf("%0d verdicts measured, 4 expected", verdict_cycles.size()));
+    wait_cycles(300);
+    expect_counters("checksum", 4, 4, 0);
+  endtask
+
+  task automatic test_residue();
+    int counts[TILES];
+    int tile;
+    int entry;
+    foreach (counts[t]) counts[t] = 0;
+    out_mode = OUT_RANDOM;
+    start_run(quick_layer(16));
+    void'(add_blocks(2));
+    wait_drained("before injection");
+
+    for (int i = 0; i < 3; i++) begin
+      tile = $urandom_range(TILES - 1);
+      entry = i == 0 ? BEATS - 1 : int'($urandom_range(BEATS - 1));
+      arm_tile_injection(tile, entry, i == 1 ? 43 : int'($urandom_range(43)));
+      ring_write(tile, TILE_REG_INJ_ENTRY, (entry + 1) % BEATS);
+      expect_register("INJ_ENTRY written while armed", tile, TILE_REG_INJ_ENTRY, entry);
+      void'(add_rejected_block(1));
+      void'(add_blocks(1));
+      wait_drained($sformatf("residue injection %0d", i));
+      counts[tile]++;
+      wait_cycles(300);
+      expect_register($sformatf("tile %0d INJ_ARM after the flip", tile), tile, TILE_REG_INJ_ARM, 0);
+      expect_register($sformatf("tile %0d RES_ERRORS", tile), tile, TILE_REG_RES_ERRORS, counts[tile]);
+    end
+    expect_residue_errors("residue", counts);
+    expect_counters("residue", 0, 3, 0);
+  endtask
+
+  task automatic test_reject_busy();
+    out_mode = OUT_ALWAYS;
+    replay_wait_mode = WAIT_HOLD;
+    replay_delay_max = 20;
+    start_run(quick_layer(64));
+    arm_tile_injection($urandom_range(TILES - 1), $urandom_range(BEATS - 1), $urandom_range(43));
+    void'(add_rejected_block(1));
+    void'(add_blocks(2));
+    void'(add_bad_block(1));
+    void'(add_blocks(3));
+    void'(add_bad_block(1));
+    void'(add_blocks(1));
+    void'(add_bad_block(1, 0));
+    void'(add_blocks(2));
+    wait_drained("rejects under full-rate streams");
+    if (held_across_replay < 3)
+      fail($sformatf("the source held a beat of a later block across replay_valid only %0d times", held_across_replay));
+    expect_counters("reject_busy", 3, 4, 0);
+  endtask
+
+  task automatic test_fault();
+    int counts[TILES];
+    int tile;
+    int entry;
+    int value;
+    int tries;
+    foreach (counts[t]) counts[t] = 0;
+    out_mode = OUT_ALWAYS;
+    start_run(quick_layer(32));
+    void'(add_blocks(3));
+    void'(add_bad_block(2, -1, 0));
+    void'(add_blocks(2));
+
+    // block 2 has committed and waits at the output while block 3 fails twice
+    while (first_beat_edge.size() < 3 && clk_edge < 20000 && !finished) @(posedge clk);
+    out_mode = OUT_LOW;
+    wait_for(fault_seen, "fault after a failed retry", 20000);
+    fault_offers = 0;
+    wait_cycles(400);
+    if (fault_offers < 300) fail($sformatf("the sources offered beats in only %0d cycles after fault", fault_offers));
+    if (engine.out_block != 2) fail($sformatf("%0d blocks had left when fault rose, 2 expected", engine.out_block));
+    out_mode = OUT_ALWAYS;
+    wait_drained("committed blocks after fault");
+    if (engine.out_block != 3) fail($sformatf("%0d blocks left before the fault, 3 expected", engine.out_block));
+    if (fault !== 1'b1) fail("fault fell");
+    wait_cycles(300);
+    expect_counters("after the checksum fault", 2, 1, 1);
+
+    // residue fault: the flip is armed again while the replay request waits
+    core_reset_start();
+    core_reset_end();
+    wait_cycles(10);
+    if (fault !== 1'b0) fail("fault still high after the core reset");
+    apply_now(0, APPLY_TAKEN, "apply after the fault");
+    void'(add_blocks(1));
+    wait_drained("block after the fault");
+    tile = $urandom_range(TILES - 1);
+    entry = $urandom_range(BEATS - 1);
+    arm_tile_injection(tile, entry, $urandom_range(43));
+    replay_hold = 1;
+    void'(add_rejected_block(2));
+    void'(add_blocks(1));
+    wait_for(replay_seen, "replay request after the first flip", 20000);
+    tries = 0;
+    do begin
+      ring_read(tile, TILE_REG_INJ_ARM, value);
+      tries++;
+    end while (value != 0 && tries < 20);
+    arm_tile_injection(tile, entry, $urandom_range(43));
+    replay_hold = 0;
+    wait_for(fault_seen, "fault after the second flip", 20000);
+    wait_drained("after the residue fault");
+    counts[tile] = 2;
+    wait_cycles(300);
+    expect_counters("after the residue fault", 2, 2, 2);
+    expect_residue_errors("after the residue fault", counts);
+
+    core_reset_pulse();
+    apply_now(0, APPLY_TAKEN, "apply after the second fault");
+    void'(add_blocks(2));
+    wait_drained("blocks after the second fault");
+  endtask
+
+  task automatic test_layer();
+    layer_setting old_layer;
+    layer_setting new_layer;
+    layer_setting late_layer;
+    int first;
+    int value;
+    int late;
+    old_layer = random_layer(256, 0);
+    current_layer = old_layer;
+    new_layer = varied_layer(16, 16);
+    out_mode = OUT_RANDOM;
+    start_run(old_layer);
+
+    // staged values wait in the tiles while the old layer runs
+    stage_layer(new_layer);
+    first = 6;
+    void'(add_blocks(first - 1));
+    void'(add_bad_block(1));
+    issue_apply(first);
+    current_layer = new_layer.copy();
+    void'(add_blocks(4));
+
+    // refused second apply, and a staged write dropped while locked
+    ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, value);
+    if ((value & 8'h11) != 8'h01) fail($sformatf("APPLY_STATUS %h while the apply waits, expected pending", value));
+    ring_write(TOP_NODE, TOP_REG_APPLY, 0);
+    ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, value);
+    if ((value & 8'h11) != 8'h11) fail($sformatf("APPLY_STATUS %h after a refused apply", value));
+    ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
+    ring_write(3, 8 + TILE_REG_SHIFT, (new_layer.channel[13].shift + 1) % 64);
+    expect_register("tile 3 STATUS after a locked write", 3, TILE_REG_STATUS, 8'h03);
+    expect_register("staged SHIFT after a locked write", 3, 8 + TILE_REG_SHIFT, new_layer.channel[13].shift);
+    ring_write(3, TILE_REG_STATUS, 8'hff);
+    expect_register("tile 3 STATUS after clearing", 3, TILE_REG_STATUS, 8'h01);
+    ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, value);
+    if ((value & 8'h11) != 8'h01) fail($sformatf("APPLY_STATUS %h after clearing the refused bit", value));
+    await_apply(APPLY_TAKEN, "apply behind a rejected block");
+    wait_drained("layer change behind a rejected block");
+
+    // late applies, for a block that has left and for one too far ahead
+    late_layer = varied_layer(32, 16);
+    stage_layer(late_layer);
+    void'(add_blocks(3));
+    late = blocks.size() - 4;
+    apply_now(late, APPLY_LATE, "apply for a block that has started");
+    apply_now(blocks.size() + 32768, APPLY_LATE, "apply 32768 blocks ahead");
+    void'(add_blocks(2));
+    wait_drained("after late applies");
+
+    // the apply frame right behind a write to tile 11 still takes that write
+    late_layer.channel[CHANNELS - 1].multiplier = (late_layer.channel[CHANNELS - 1].multiplier + 12345) % 65536;
+    late_layer.channel[CHANNELS - 1].zero = (late_layer.channel[CHANNELS - 1].zero + 128 + 77) % 256 - 128;
+    first = blocks.size();
+    ring_write(TOP_NODE, TOP_REG_APPLY_LO, first & 8'hff);
+    ring_write(TOP_NODE, TOP_REG_APPLY_HI, first >> 8);
+    begin
+      ring_frame_t frames[$];
+      add_channel_frames(frames, CHANNELS - 1, late_layer.channel[CHANNELS - 1], staged_layer.channel[CHANNELS - 1],
+                         1);
+      frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, 0));
+      ring_writes(frames);
+    end
+    staged_layer = late_layer.copy();
+    current_layer = late_layer.copy();
+    void'(add_blocks(3));
+    await_apply(APPLY_TAKEN, "apply right behind a tile 11 write");
+    wait_drained("layer");
+    expect_counters("layer", 1, 1, 0);
+  endtask
+
+  task automatic test_counters();
+    int counts[TILES];
+    int first_tile;
+    int second_tile;
+    int entry;
+    foreach (counts[t]) counts[t] = 0;
+    out_mode = OUT_RANDOM;
+    start_run(quick_layer(8));
+    void'(add_blocks(2));
+    void'(add_bad_block(1));
+    void'(add_blocks(1));
+    void'(add_bad_block(1));
+    void'(add_bad_block(1, 0));
+    void'(add_blocks(2));
+    wait_drained("checksum rejects");
+
+    first_tile = $urandom_range(TILES - 1);
+    arm_tile_injection(first_tile, $urandom_range(BEATS - 1), $urandom_range(43));
+    void'(add_rejected_block(1));
+    void'(add_blocks(1));
+    wait_drained("one residue error");
+    counts[first_tile]++;
+
+    // two flips in one drain, three entries apart
+    second_tile = (first_tile + 1 + $urandom_range(TILES - 2)) % TILES;
+    entry = $urandom_range(BEATS - 4);
+    arm_tile_injection(first_tile, entry, $urandom_range(43));
+    arm_tile_injection(second_tile, entry + 3, $urandom_range(43));
+    void'(add_rejected_block(1));
+    void'(add_blocks(1));
+    wait_drained("two residue errors");
+    counts[first_tile]++;
+    counts[second_tile]++;
+    wait_cycles(300);
+    expect_counters("after the errors", 3, 5, 0);
+    expect_residue_errors("after the errors", counts);
+
+    // a core reset alone keeps every count
+    void'(add_blocks(4));
+    wait_cycles(300);
+    core_reset_pulse();
+    wait_cycles(300);
+    expect_counters("after a core reset", 3, 5, 0);
+    expect_residue_errors("after a core reset", counts);
+    apply_now(0, APPLY_TAKEN, "apply after the core reset");
+
+    // a ring reset alone clears them, and the core runs on
+    void'(add_blocks(4));
+    wait_cycles(150);
+    ring_reset_start();
+    ring_reset_end();
+    repeat (30) @(posedge ring_clk);
+    foreach (counts[t]) counts[t] = 0;
+    expect_counters("after a ring reset", 0, 0, 0);
+    expect_residue_errors("after a ring reset", counts);
+    wait_drained("blocks across the ring reset");
+
+    // a write clears a counter
+    void'(add_bad_block(1));
+    void'(add_blocks(1));
+    wait_drained("one more reject");
+    wait_cycles(300);
+    expect_counters("one more reject", 1, 1, 0);
+    ring_write(TOP_NODE, TOP_REG_CSUM_ERRORS, $urandom_range(255));
+    expect_counters("after clearing CSUM_ERRORS", 0, 1, 0);
+  endtask
+
+  task automatic test_resets();
+    int value;
+    out_mode = OUT_RANDOM;
+    start_run(quick_layer(64));
+    register_checks();
+    void'(add_blocks(6));
+
+    // core reset in mid-traffic, with the sources offering the new block 0 throughout
+    wait_cycles(500);
+    core_reset_start();
+    void'(add_bad_block(1, 1));
+    void'(add_blocks(2));
+    core_reset_end();
+    wait_cycles(400);
+    if (act_block != 0 || act_beat != 0 || wgt_block != 0 || wgt_index != 0)
+      fail("a beat was taken before the apply for block 0");
+    apply_now(0, APPLY_TAKEN, "apply after a core reset");
+    wait_drained("core reset in mid-traffic");
+    if (replay_requests != 1) fail($sformatf("%0d replay requests, 1 expected", replay_requests));
+
+    // an apply written during a core reset is cancelled, and the streams stay stopped
+    void'(add_blocks(3));
+    wait_cycles(100);
+    core_reset_start();
+    void'(add_blocks(2));
+    issue_apply(0);
+    apply_written = 0;
+    repeat (4) @(posedge ring_clk);
+    core_reset_end();
+    await_apply(APPLY_CANCELLED, "apply during a core reset");
+    wait_cycles(300);
+    if (act_block != 0 || act_beat != 0 || wgt_block != 0 || wgt_index != 0)
+      fail("a beat was taken after a cancelled apply");
+    apply_now(0, APPLY_TAKEN, "apply after the cancelled one");
+    wait_drained("after the cancelled apply");
+
+    // ring reset in mid-traffic and in mid-frame
+    expect_counters("after a cancelled apply", 1, 1, 0);
+    void'(add_blocks(4));
+    wait_cycles(200);
+    ring_tx.push_back('{1'b1, 8'h8c, 1'b0});
+    ring_tx.push_back('{1'b1, TOP_REG_ID, 1'b0});
+    ring_tx.push_back('{1'b1, 8'h00, 1'b0});
+    @(posedge ring_clk);
+    ring_reset_start();
+    ring_reset_end(1);
+
+    // the frame sent in the first cycle after the ring reset may be lost or cut, never altered
+    repeat (RING_LATENCY + 8) @(posedge ring_clk);
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i].length == 3) begin
+        if (ring_rx[i].frame.command != 8'hcc || ring_rx[i].frame.address != TOP_REG_ID ||
+            ring_rx[i].frame.data != ID_VALUE)
+          fail($sformatf("frame after the ring reset came back as %h %h %h", ring_rx[i].frame.command,
+                         ring_rx[i].frame.address, ring_rx[i].frame.data));
+      end
+      if (ring_rx.size() != 1) fail("more than one piece of a frame came back after the ring reset");
+    end
+    ring_rx.delete();
+    expect_register("DEPTH_LO after a ring reset", TOP_NODE, TOP_REG_DEPTH_LO, 8'h47);
+    expect_register("APPLY_STATUS after a ring reset", TOP_NODE, TOP_REG_APPLY_STATUS, 0);
+    expect_register("tile 7 MULT_LO after a ring reset", 7, 8 + TILE_REG_MULT_LO, 0);
+    wait_drained("ring reset in mid-traffic");
+    expect_counters("resets", 0, 0, 0);
+  endtask
+
+  // identification, reset values, field widths and frames that no node carries out
+  task automatic register_checks();
+    ring_frame_t frames[$];
+    ring_reply_t replies[$];
+    int values[$];
+    for (int node = 0; node <= TILES; node++)
+      frames.push_back(ring_frame(1, node, node == TOP_NODE ? TOP_REG_ID : TILE_REG_ID, 0));
+    ring_reads(frames, values);
+    foreach (values[node]) expect_value($sformatf("ID of node %0d", node), values[node], ID_VALUE);
+
+    expect_register("DEPTH_HI", TOP_NODE, TOP_REG_DEPTH_HI, 0);
+    expect_register("INJ_ARM of the top", TOP_NODE, TOP_REG_INJ_ARM, 0);
+    expect_register("STATUS of tile 5", 5, TILE_REG_STATUS, 0);
+    ring_write(TOP_NODE, TOP_REG_DEPTH_HI, 8'hff);
+    expect_register("DEPTH_HI written with ff", TOP_NODE, TOP_REG_DEPTH_HI, 1);
+    ring_write(TOP_NODE, TOP_REG_DEPTH_HI, depth_code(staged_layer.depth) >> 8);
+    ring_write(2, 16 + TILE_REG_SHIFT, 8'hff);
+    expect_register("SHIFT written with ff", 2, 16 + TILE_REG_SHIFT, 8'h3f);
+    ring_write(2, 16 + TILE_REG_RELU, 8'hfe);
+    expect_register("RELU written with fe", 2, 16 + TILE_REG_RELU, 0);
+    ring_write(2, 16 + TILE_REG_SHIFT, staged_layer.channel[10].shift);
+    ring_write(2, 16 + TILE_REG_RELU, staged_layer.channel[10].relu);
+    expect_register("MULT_HI of channel 10", 2, 16 + TILE_REG_MULT_HI, staged_layer.channel[10].multiplier >> 8);
+    expect_register("ZERO of channel 10", 2, 16 + TILE_REG_ZERO, staged_layer.channel[10].zero & 8'hff);
+
+    expect_no_register(TOP_NODE, 8'h06, 1);
+    expect_no_register(TOP_NODE, 8'h0b, 0);
+    expect_no_register(TOP_NODE, 8'h10, 1);
+    expect_no_register(4, 8'h05, 1);
+    expect_no_register(4, 8'h1f, 0);
+    expect_no_register(9, 8'h23, 0);
+    expect_no_register(9, 8'h26, 1);
+    expect_no_register(11, 8'h28, 1);
+    expect_no_register(13, TOP_REG_ID, 1);
+    expect_no_register(15, 8'h00, 0);
+
+    // a frame cut short passes unchanged
+    frames.delete();
+    ring_tx.push_back('{1'b1, 8'h0c, 1'b0});
+    ring_tx.push_back('{1'b1, TOP_REG_ID, 1'b0});
+    ring_tx.push_back('{1'b0, 8'h00, 1'b0});
+    repeat (RING_LATENCY + 6) @(posedge ring_clk);
+    if (ring_rx.size() != 1 || ring_rx[0].length != 2 || ring_rx[0].frame.command != 8'h0c ||
+        ring_rx[0].frame.address != TOP_REG_ID)
+      fail("a frame cut short did not pass unchanged");
+    ring_rx.delete();
+  endtask
+
+  bit run_started = 0;
+  bit run_ended = 0;
+
+  // a process for each test keeps every generated function small enough to build quickly
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stalls") begin
+      test_stalls();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "params") begin
+      test_params();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "checksum") begin
+      test_checksum();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "residue") begin
+      test_residue();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reject_busy") begin
+      test_reject_busy();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fault") begin
+      test_fault();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "layer") begin
+      test_layer();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "counters") begin
+      test_counters();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      test_resets();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"workload", "stalls", "params", "checksum", "residue", "reject_busy", "fault", "layer",
+                            "counters", "resets"})) begin
+      fail({"no test named ", test_name});
+      run_ended = 1;
+    end
+  end
+
+  // time-zero checks of the model, then the run
+
+  initial begin
+    int seed;
+    int failures;
+    $timeformat(-9, 3, " ns", 12);
+    staged_layer = new(RESET_DEPTH);
+    current_layer = new(RESET_DEPTH);
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    failures = self_test();
+    if (failures != 0) fail($sformatf("%0d hand-worked model cases failed", failures));
+    if (SLOTS < 14 || SLOTS > 18) fail($sformatf("SLOTS is %0d", SLOTS));
+
+    if (errors == 0) begin
+      run_started = 1;
+      wait (run_ended);
+    end
+    if (ring_rx.size() != 0) fail("ring frames came back that were not sent");
+    if (replay_seen) fail("a replay request is still waiting at the end of the run");
+    if (!finished) note($sformatf("%0d blocks left, %0d output beats, %0d replay requests", engine.out_block,
+                                  beats_received, replay_requests));
+    finish_run();
+  end
+
+endmodule
