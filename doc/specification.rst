@@ -117,7 +117,7 @@ Operations already in the distribution stages are not recalled. They land in the
 
 The attempt of block n that follows its replay request is its retry. A reject of a retry raises ``fault``: the block is dropped, no replay is requested, both input streams stay stopped until a core reset, and committed blocks still leave. A retry that commits ends the retry state.
 
-Releases run one block at a time. When block n commits, its 4S release reads are issued against credits of the output collector's 8-entry FIFO, and the drains of block n + 1 follow them entry by entry. The credits cover the collector's round trip through the distribution and spine stages, so the release runs at one beat a cycle while ``out_ready`` is high.
+Releases run one block at a time. When block n commits, its 4S release reads are issued against credits of the output collector, and the drains of block n + 1 follow them entry by entry. The round trip from a release read's issue through the distribution, the tile and the spine to the freed entry is 9 cycles, so the collector holds 9 beats (an 8-entry FIFO and the ``out_data`` register) with 9 credits, and the release runs at one beat a cycle while ``out_ready`` is high.
 
 Protocol models
 ---------------
