@@ -1,0 +1,52 @@
+.DEFAULT_GOAL := help
+
+BUILD := build
+
+include tools/tools.mk
+include flow/conv_tile/tile.mk
+include flow/santolina_conv/top.mk
+include tb/tb.mk
+include model/protocol/model.mk
+
+LEVELS := conv_tile santolina_conv
+FUNCTION_CHECKS := lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
+CHECKS := $(BUILD)/checks
+
+.PHONY: help lock function early test
+
+help:
+	@echo "make test        what CI runs: function checks, tile placement, equivalence, early checks"
+	@echo "make bench       every testbench run in the simulator"
+	@echo "make model       the protocol models (needs the rumur package)"
+	@echo "make tile-place  the tile through detailed placement"
+	@echo "make top-place   the top through detailed placement"
+
+lock:
+	signoff lock
+
+# testbench and design checks of both levels, from the sources alone
+function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECKS)/$$level.function || exit 1; \
+	done
+
+# constraints and taps of each level before routing
+early: tile-early top-synth
+	signoff run signoff/conv_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_BUILD)/early/conv_tile.def --out $(CHECKS)/conv_tile.early
+	signoff run signoff/santolina_conv.toml -j $(SIGNOFF_JOBS) --early $(TOP_BUILD)/synth/santolina_conv.v --out $(CHECKS)/santolina_conv.early
+
+test: lock function tile-place tile-check tile-equivalence early
+
+# layout pictures, committed in doc/pictures/
+PICTURE_LEF_FILES := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)
+
+.PHONY: pictures
+pictures: tile-place top-place
+	mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_WIDTH=480 \
+	  PICTURE_DEF=$(TILE_RESULTS)/3_place.def PICTURE_PNG=doc/pictures/conv_tile_placed.png \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_tile.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES) $(TOP_VIEWS)/conv_tile.lef" PICTURE_WIDTH=480 \
+	  PICTURE_DEF=$(TOP_BUILD)/def/3_6_place_repair_timing.def PICTURE_PNG=doc/pictures/santolina_conv_placed.png \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_top.log 2>&1

@@ -1,0 +1,9 @@
+gui::set_display_controls "*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/names" visible false
+gui::fit
+
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+gui::hide
