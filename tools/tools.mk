@@ -12,6 +12,12 @@ EQUIV := eqcheck
 
 TOOL_THREADS := 4
 
+# four-state simulation of a file list, and of a netlist without its timing
+# $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS)
+# $(call simulate_netlist,FILE_LIST,TOP,SEED)
+simulate_netlist = $(SIM) sim -nospecify -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS)
+
 tools_empty :=
 tools_space := $(tools_empty) $(tools_empty)
 tools_comma := ,
