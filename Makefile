@@ -5,6 +5,7 @@ BUILD := build
 include tools/tools.mk
 include flow/conv_tile/tile.mk
 include flow/santolina_conv/top.mk
+include tests/tests.mk
 include tb/tb.mk
 include model/protocol/model.mk
 
@@ -19,6 +20,8 @@ help:
 	@echo "make test        what CI runs: function checks, tile placement, equivalence, early checks"
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make model       the protocol models (needs the rumur package)"
+	@echo "make reset-check the four-state reset simulation of the RTL"
+	@echo "make scan-check-tile  a shift through every chain of the placed tile"
 	@echo "make tile-place  the tile through detailed placement"
 	@echo "make top-place   the top through detailed placement"
 
@@ -36,7 +39,7 @@ early: tile-early top-synth
 	signoff run signoff/conv_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_BUILD)/early/conv_tile.def --out $(CHECKS)/conv_tile.early
 	signoff run signoff/santolina_conv.toml -j $(SIGNOFF_JOBS) --early $(TOP_BUILD)/synth/santolina_conv.v --out $(CHECKS)/santolina_conv.early
 
-test: lock function tile-place tile-check tile-equivalence early
+test: lock function reset-check tile-place tile-check scan-check-tile tile-equivalence early
 
 # layout pictures, committed in doc/pictures/
 PICTURE_LEF_FILES := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)

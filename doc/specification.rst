@@ -241,7 +241,7 @@ Clocks, resets and modes
      - 10 ns
      - 300 ps, 8 ps
 
-The clocks are asynchronous. Each reset is synchronized in the top by two flops of the library's asynchronous-reset flop, so it asserts at once and releases on the clock, and reaches the tiles and the top's own registers through two equal register stages as a synchronous reset. The reset synchronizers are outside the scan chains and are bypassed by ``test_mode``. Control outputs are gated by every stage of their domain's reset, so that they are low before any clock edge and stay known after. Every clock gate whose registers have a reset is enabled during reset.
+The clocks are asynchronous. Each reset is synchronized in the top by two flops of the library's asynchronous-reset flop, so it asserts at once and releases on the clock, and reaches the tiles and the top's own registers through two equal register stages as a synchronous reset. Each tile registers its resets once more at its inputs, so tile registers leave reset one edge after the top's. The reset synchronizers are outside the scan chains and are bypassed by ``test_mode``. Control outputs are gated by every stage of their domain's reset, so that they are low before any clock edge and stay known after. Every clock gate whose registers have a reset is enabled during reset.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Every flop but the reset synchronizers' is a scan flop with a synchronous reset. Chains hold at most 500 flops, never mix clocks, and their outputs at the top are gated by ``test_mode``. Every register of four bits or more with a load enable is clock-gated through the clock-gate wrapper, whose test enable is ``scan_en``.
 
