@@ -71,6 +71,12 @@ endef
 # $(call layout_script,SCRIPT)
 layout_script = $(PNR) -exit -no_init -no_splash -threads $(TOOL_THREADS) $(1)
 
+# clock tree options of the place-and-route tool, whose tree builder trades
+# skew for slack unless -max_skew bounds it. -max_slew sets the slew aim at
+# the register clock pins; -max_sink_slew, a limit, left single leaves near it.
+# $(call layout_cts_args,MAX_SKEW,SLEW_AIM)
+layout_cts_args = -sink_clustering_enable -repair_clock_nets -max_skew $(1) -max_slew $(2)
+
 # one step of the OpenROAD flow scripts, on the place-and-route tool
 # $(call layout_step,CONFIG,TARGETS,VARIABLES)
 layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
