@@ -41,3 +41,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.lock", "u_ring_node.arm"]
+reason = "four-phase levels from the ring node into u_parameters.u_request_sync, each held until its acknowledge has returned"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_parameters.lock_acknowledge", "u_parameters.arm_acknowledge"]
+reason = "acknowledges of the lock and arm handshakes into u_ring_node.u_acknowledge_sync, each held until the ring side drops its request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_error_crossing.request", "u_error_crossing.request_seen"]
+reason = "request and acknowledge of the four-phase residue event crossing; the request stays high until the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_channel[*].u_multiplier_low.value", "u_ring_node.g_channel[*].u_multiplier_high.value", "u_ring_node.g_channel[*].u_shift.value", "u_ring_node.g_channel[*].u_zero.value", "u_ring_node.staged_relus"]
+to = ["u_parameters.multipliers", "u_parameters.shifts", "u_parameters.zero_points", "u_parameters.relus"]
+reason = "staged parameters, held by the lock from the APPLY frame until the copy is acknowledged; the active registers are clocked through u_parameters.u_active_gate, whose enable needs the synchronized lock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_inject_entry.value", "u_ring_node.u_inject_bit.value"]
+to = ["u_parameters.inject_entry", "u_parameters.inject_bit"]
+reason = "injection entry and bit, whose writes the ring node drops while armed; the core copies are clocked through u_parameters.u_inject_gate, whose enable needs the synchronized arm"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer to bypass and the top gates the scan outputs, so test_mode is an interface port that the tile does not read"

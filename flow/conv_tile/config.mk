@@ -16,6 +16,12 @@ export TILE_SDC_FILES = $(TILE_PROJECT_DIR)/constraints/conv_tile_func.sdc \
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
+# every repair after the floorplan sees the slow and the fast corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/set_rc.tcl
+
 # floorplan: a square core sized from the scan netlist, with the growth from
 # the scan netlist to routing (15% until measured) at 58% utilization
 export TILE_GROWTH = 1.15
@@ -36,6 +42,27 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/slicing.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/flow_checks.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/repair.tcl
+
+# clock tree: the port budgets follow the tree, so timing is repaired only
+# after the hook has read the constraints again. hold inside a tile reads 4 to
+# 6 ps worse in flat timing at the top, and routing took about 5 ps of the
+# margin that repair leaves, hence 10 ps.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/clock_gates.tcl
+export TILE_FLOW_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_gate.tcl
+export TILE_ROUTE_GATE_SETUP_PS = -20
+# asap7 has no antenna rules
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final report with the extracted wires read at each corner
+export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_timing.tcl
 
 # scan: chains 0 to 10 on the core clock, chain 11 on the ring clock
 export TILE_SCAN_CHAINS = 12

@@ -14,8 +14,18 @@ TILE_SDC_FILES := constraints/conv_tile_func.sdc constraints/conv_tile_shift.sdc
 TILE_NETLIST := $(TILE_BUILD)/synth/conv_tile.v
 TILE_CLOCKS := clk ring_clk
 TILE_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)
+TILE_FINAL := $(TILE_BUILD)/final
 
-.PHONY: tile-synth tile-place tile-check tile-equivalence tile-early FORCE
+# clock tree bounds in ps: skew within 30 ps of the mean at the port
+# registers, and a slew aim at the register clock pins at the slow corner.
+# the builder's own aim of 37.5 ps left some leaves at 61 ps at the typical
+# corner after routing, where 60 is allowed.
+TILE_CLOCK_MAX_SKEW := 40
+TILE_CLOCK_SLEW_AIM := 30
+TILE_CTS_ARGS := $(call layout_cts_args,$(TILE_CLOCK_MAX_SKEW),$(TILE_CLOCK_SLEW_AIM))
+TILE_LAYOUT_SETTINGS := DONT_USE_CELLS='$(ASAP7_DONT_USE)' CTS_ARGS='$(TILE_CTS_ARGS)'
+
+.PHONY: tile-synth tile-place tile-check tile-equivalence tile-early tile-final tile-views FORCE
 
 # a stage runs again only when the content of its inputs changes: it depends on
 # a stamp with the sums of its inputs and settings, which is rewritten only when
@@ -33,6 +43,12 @@ $(TILE_STAMPS)/place_pins.sum: $(TILE_RESULTS)/3_1_place_gp_skip_io.odb
 $(TILE_STAMPS)/place_global.sum: $(TILE_RESULTS)/3_2_place_iop.odb
 $(TILE_STAMPS)/place_repair.sum: $(TILE_RESULTS)/3_3_place_gp.odb
 $(TILE_STAMPS)/place_detail.sum: $(TILE_RESULTS)/3_4_place_resized.odb
+$(TILE_STAMPS)/cts.sum: $(TILE_RESULTS)/3_place.odb
+$(TILE_STAMPS)/global_route.sum: $(TILE_RESULTS)/4_cts.odb
+$(TILE_STAMPS)/detail_route.sum: $(TILE_RESULTS)/5_1_grt.odb
+$(TILE_STAMPS)/fill.sum: $(TILE_RESULTS)/5_2_route.odb
+$(TILE_STAMPS)/final_report.sum: $(TILE_RESULTS)/6_1_fill.odb
+$(TILE_STAMPS)/gds.sum: $(TILE_RESULTS)/6_final.odb
 
 # runs one stage of the flow, logs it and writes the stage's DEF beside its database
 # $(call tile_layout_stage,NAME,TARGETS,DATABASE)
@@ -40,7 +56,7 @@ define tile_layout_stage
 	@mkdir -p $(TILE_LOGS)
 	@echo "tile: $(1)"
 	@start=$$(date +%s); \
-	$(call layout_step,$(TILE_CONFIG),$(2),DONT_USE_CELLS='$(ASAP7_DONT_USE)') > $(TILE_LOGS)/$(1).log 2>&1 \
+	$(call layout_step,$(TILE_CONFIG),$(2),$(TILE_LAYOUT_SETTINGS)) > $(TILE_LOGS)/$(1).log 2>&1 \
 	  || { tail -40 $(TILE_LOGS)/$(1).log; rm -f $(TILE_RESULTS)/$(3).odb; exit 1; }; \
 	DATABASE=$(TILE_RESULTS)/$(3).odb DEF=$(TILE_RESULTS)/$(3).def \
 	  $(call layout_script,flow/common/write_def.tcl) >> $(TILE_LOGS)/$(1).log 2>&1 \
@@ -64,7 +80,8 @@ $(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
 	@cat $(TILE_BUILD)/synth/flavours.txt
 
 # floorplan: outline, scan flops, taps and grid
-TILE_COMMON_INPUTS = $(TILE_CONFIG) flow/common/scan.tcl flow/common/write_def.tcl tools/tools.mk
+TILE_COMMON_INPUTS = $(TILE_CONFIG) flow/conv_tile/set_rc.tcl flow/common/scan.tcl flow/common/write_def.tcl \
+	tools/tools.mk flow/common/asap7.mk
 TILE_floorplan_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_COMMON_INPUTS) \
 	flow/conv_tile/outline.tcl flow/conv_tile/scan_swap.tcl flow/conv_tile/pdn.tcl
 TILE_floorplan_SETTINGS = $(ASAP7_DONT_USE)
@@ -106,6 +123,118 @@ TILE_place_detail_INPUTS = $(TILE_RESULTS)/3_4_place_resized.odb $(TILE_COMMON_I
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place_detail.sum
 	$(call tile_layout_stage,place_detail,do-3_5_place_dp do-3_place do-3_place.sdc,3_place)
+
+# clock trees, then timing repair against the port budgets of the built tree
+TILE_cts_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(TILE_COMMON_INPUTS) \
+	flow/conv_tile/clock_gates.tcl flow/conv_tile/cts.tcl flow/conv_tile/corners.tcl
+TILE_cts_SETTINGS = $(TILE_CTS_ARGS)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sum
+	$(call tile_layout_stage,cts,do-4_1_cts do-4_cts,4_cts)
+
+# global route, which stops on overflow or on a setup miss past the gate
+TILE_global_route_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_COMMON_INPUTS) \
+	flow/conv_tile/global_route.tcl flow/conv_tile/route_gate.tcl flow/conv_tile/corners.tcl
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global_route.sum
+	$(call tile_layout_stage,global_route,do-5_1_grt,5_1_grt)
+
+TILE_detail_route_INPUTS = $(TILE_RESULTS)/5_1_grt.odb $(TILE_COMMON_INPUTS)
+
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/detail_route.sum
+	$(call tile_layout_stage,detail_route,do-5_2_route,5_2_route)
+
+# filler cells in every free site
+TILE_fill_INPUTS = $(TILE_RESULTS)/5_2_route.odb $(TILE_COMMON_INPUTS)
+
+$(TILE_RESULTS)/6_1_fill.odb: $(TILE_STAMPS)/fill.sum
+	$(call tile_layout_stage,fill,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc,6_1_fill)
+
+# final database, netlist, extraction and timing at each corner
+TILE_final_report_INPUTS = $(TILE_RESULTS)/6_1_fill.odb $(TILE_COMMON_INPUTS) \
+	flow/conv_tile/final_timing.tcl flow/conv_tile/corners.tcl
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final_report.sum
+	$(call tile_layout_stage,final_report,do-6_report,6_final)
+
+$(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.odb
+
+# the merge streams the DEF of the results folder, from which the
+# technology file's LEF paths count
+TILE_gds_INPUTS = $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_CONFIG) tools/tools.mk
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/gds.sum
+	@echo "tile: gds"
+	@start=$$(date +%s); \
+	$(call layout_step,$(TILE_CONFIG),do-gds,$(TILE_LAYOUT_SETTINGS)) > $(TILE_LOGS)/gds.log 2>&1 \
+	  || { tail -40 $(TILE_LOGS)/gds.log; rm -f $@; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(TILE_LOGS)/times.txt
+
+$(TILE_FINAL)/conv_tile.def: $(TILE_RESULTS)/6_final.odb
+$(TILE_FINAL)/conv_tile.v: $(TILE_RESULTS)/6_final.v
+$(TILE_FINAL)/conv_tile.gds: $(TILE_RESULTS)/6_final.gds
+$(TILE_FINAL)/conv_tile.def $(TILE_FINAL)/conv_tile.v $(TILE_FINAL)/conv_tile.gds:
+	@mkdir -p $(@D)
+	cp $(TILE_RESULTS)/6_final$(suffix $@) $@
+
+# the sliced flops, still on their sites after the tree, the repairs and routing
+$(TILE_BUILD)/reports/check_slicing_routed.log: $(TILE_FINAL)/conv_tile.def scripts/check_slicing.tcl
+	@mkdir -p $(@D)
+	@CHECK_SITES=$(TILE_RESULTS)/slicing_sites.tsv CHECK_DEF=$< CHECK_LEFS="$(TILE_LEFS)" \
+	  $(call layout_script,scripts/check_slicing.tcl) > $@.new 2>&1 || { grep FAILED $@.new; exit 1; }
+	@mv $@.new $@
+
+tile-final: $(TILE_FINAL)/conv_tile.def $(TILE_FINAL)/conv_tile.v $(TILE_FINAL)/conv_tile.gds \
+            $(TILE_BUILD)/reports/check_slicing_routed.log
+	@head -8 $(TILE_BUILD)/reports/asap7/conv_tile/base/6_final_corners.rpt
+	@tail -1 $(TILE_BUILD)/reports/check_slicing_routed.log
+
+# views for the top, one corner a session, from the constraints without the
+# driving cell that the timing model would count into every arc
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_VIEW_CORNERS := slow typical fast
+TILE_LIBS_slow := $(ASAP7_SS_LIBS)
+TILE_LIBS_typical := $(ASAP7_TT_LIBS)
+TILE_LIBS_fast := $(ASAP7_FF_LIBS)
+
+$(TILE_VIEWS)/conv_tile.sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+define tile_view_rules
+TILE_views_$(1)_INPUTS = $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/conv_tile.sdc \
+	flow/conv_tile/views.tcl flow/conv_tile/set_rc.tcl tools/tools.mk
+
+$(TILE_STAMPS)/views_$(1).sum: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/conv_tile.sdc
+
+$(TILE_FINAL)/conv_tile_$(1).lib: $(TILE_STAMPS)/views_$(1).sum
+	@mkdir -p $(TILE_FINAL) $(TILE_LOGS)
+	@echo "tile: views at the $(1) corner"
+	@start=$$$$(date +%s); \
+	VIEW_CORNER=$(1) VIEW_LIBS="$(TILE_LIBS_$(1))" VIEW_DATABASE=$(TILE_RESULTS)/6_final.odb \
+	VIEW_SDC=$(TILE_VIEWS)/conv_tile.sdc VIEW_RC=flow/conv_tile/set_rc.tcl PLATFORM_DIR=$(ASAP7_PLATFORM) \
+	VIEW_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules VIEW_DIR=$(TILE_FINAL) \
+	  $(call layout_script,flow/conv_tile/views.tcl) > $(TILE_LOGS)/views_$(1).log 2>&1 \
+	  || { tail -20 $(TILE_LOGS)/views_$(1).log; rm -f $$@; exit 1; }; \
+	echo "views_$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(TILE_LOGS)/times.txt
+
+$(TILE_FINAL)/conv_tile_$(1).spef: $(TILE_FINAL)/conv_tile_$(1).lib
+endef
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call tile_view_rules,$(corner))))
+
+$(TILE_FINAL)/conv_tile.lef: $(TILE_FINAL)/conv_tile_slow.lib
+
+$(TILE_FINAL)/conv_tile.sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_FINAL)/conv_tile_shift.sdc: constraints/conv_tile_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_FINAL)/conv_tile_$(corner).lib $(TILE_FINAL)/conv_tile_$(corner).spef) \
+            $(TILE_FINAL)/conv_tile.lef $(TILE_FINAL)/conv_tile.sdc $(TILE_FINAL)/conv_tile_shift.sdc
+	@ls $(TILE_FINAL)
 
 # placed timing, size and flavours
 $(TILE_BUILD)/reports/placed.rpt: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/common/report_timing.tcl

@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] corners.tcl]
+report_corners 5_1_grt
+
+# detailed routing starts only from a global route that is nearly met
+set limit $::env(TILE_ROUTE_GATE_SETUP_PS)
+set setup [worst_slack -max]
+puts [format "route gate: setup %.1f ps, hold %.1f ps, limit %.1f ps" $setup [worst_slack -min] $limit]
+if {$setup < $limit} {
+  utl::error FLW 940 [format "setup misses by %.1f ps at global route, more than %.1f ps" [expr {-$setup}] [expr {-$limit}]]
+}
