@@ -403,7 +403,7 @@ Requests that meet
 Tile partition
 --------------
 
-``conv_tile`` is hardened once and placed twelve times. The top drives every tile input from a register of its distribution and takes every tile output into a register of its spine, and each tile output comes straight from a flop. A tile input reaches its first flop through at most a load enable. Edge 0 below is the edge at which the tile's input registers take an operation.
+``conv_tile`` is hardened once and placed twelve times. The top drives every tile input from a register of its distribution and takes every tile output into a register of its spine, and each tile output comes straight from a flop. A tile input reaches its first flop through at most a load enable. The load enables of the weight buffers and of the activation register are clock gates, which see the clock about 165 ps before their registers, so ``wgt_valid``, ``wgt_wsel`` and ``act_valid`` have the least margin of the tile's inputs. Edge 0 below is the edge at which the tile's input registers take an operation.
 
 .. list-table::
    :header-rows: 1
