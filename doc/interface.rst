@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - ring reset, active low, asserted asynchronously
 
-Every port is sampled and driven on the rising edge of its clock. The ring ports belong to ``ring_clk``, every other port to ``clk``. Each reset may be asserted alone, at any time, and must stay low for at least four edges of its own clock once that clock runs.
+Every port is sampled and driven on the rising edge of its clock. ``ring_clk`` may stop and start again at any time; events and applies wait for it. The ring ports belong to ``ring_clk``, every other port to ``clk``. Each reset may be asserted alone, at any time, and must stay low for at least four edges of its own clock once that clock runs.
 
 While a reset is low, and until the logic behind a port has been reset, the port's control outputs are low: ``act_ready``, ``wgt_ready``, ``out_valid``, ``replay_valid`` and ``fault`` for the core reset, ``ring_out_valid`` for the ring reset. They go low as the reset is asserted, whether or not the clock runs. No input transfer is taken in that time. The first transfer can be taken at the first edge after the ready output is seen high; the engine raises ``act_ready`` and ``wgt_ready`` after a core reset only once an apply for block 0 has been taken (see Parameters).
 
@@ -383,6 +383,10 @@ Requests that meet
      - cancelled
    * - injection register written while armed
      - dropped
+   * - ``DEPTH_LO``, ``DEPTH_HI``, ``APPLY_LO`` or ``APPLY_HI`` written while an apply is pending
+     - kept for the next apply; the pending one keeps the values it had when ``APPLY`` was written
+   * - apply naming a block other than 0 after a core reset
+     - waits for a block that never starts, so both streams stay stopped; a core reset cancels it and a ring reset drops it
    * - reject while ``out_ready`` is low
      - the rejected block's outputs are dropped; committed blocks wait and leave in order
    * - reject while both input streams run

@@ -121,9 +121,16 @@ module santolina_conv_tb;
     end
   end
 
+  // the ring clock can be held low for whole periods, which keeps its phase
+  bit ring_clock_stopped = 0;
+
   initial begin
     #3.1;
-    forever #5 ring_clk = ~ring_clk;
+    forever begin
+      #5 ring_clk = 1'b1;
+      #5 ring_clk = 1'b0;
+      while (ring_clock_stopped) #10;
+    end
   end
 
   // run state
@@ -199,6 +206,7 @@ module santolina_conv_tb;
   bit         replay_handshake_before = 0;
   int         replay_index = 0;
   int         replay_delay = 0;
+  int         replay_delay_min = 0;
   int         replay_delay_max = 10;
   bit         replay_hold = 0;
   bit         replay_ready_always = 0;
@@ -206,6 +214,9 @@ module santolina_conv_tb;
   wait_mode_t current_wait = WAIT_HOLD;
   int         replay_requests = 0;
   int         held_across_replay = 0;
+  int         taken_at_replay_edge = 0;
+  longint     act_taken_edge = -1;
+  longint     wgt_taken_edge = -1;
   int         verdict_cycles[$];
 
   // output sink
@@ -252,7 +263,10 @@ module santolina_conv_tb;
         note($sformatf("verdict of block %0d after %0d cycles", replay_index, cycles));
       end
       if (act_offering && act_block > replay_index) held_across_replay++;
-      replay_delay = $urandom_range(replay_delay_max);
+
+      // ready falls at the edge that raises replay_valid, so a beat can still be taken there
+      if (act_taken_edge == clk_edge - 1 || wgt_taken_edge == clk_edge - 1) taken_at_replay_edge++;
+      replay_delay = $urandom_range(replay_delay_max, replay_delay_min);
       current_wait = replay_wait_mode == WAIT_MIXED ? wait_mode_t'($urandom_range(2)) : replay_wait_mode;
     end else if (replay_valid && int'(replay_block) != replay_index) begin
       fail($sformatf("replay_block changed from %0d to %0d before the handshake", replay_index, replay_block));
@@ -286,6 +300,7 @@ module santolina_conv_tb;
       if (problem != "") fail({"activation beat taken ", problem});
       else if (!act_offering) fail("activation beat taken while the source was not offering one");
       else begin
+        act_taken_edge = clk_edge;
         if (act_beat == blocks[act_block].record.activation_beats() - 1)
           blocks[act_block].last_activation_edge = clk_edge;
         act_beat++;
@@ -334,6 +349,7 @@ module santolina_conv_tb;
       if (problem != "") fail({"weight beat taken ", problem});
       else if (!wgt_offering) fail("weight beat taken while the source was not offering one");
       else begin
+        wgt_taken_edge = clk_edge;
         wgt_index++;
         if (wgt_index == blocks[wgt_block].weight_order.size()) begin
           wgt_index = 0;
@@ -421,6 +437,8 @@ module santolina_conv_tb;
     if (outputs_checked && $isunknown({act_ready, wgt_ready, out_valid, replay_valid, fault, replay_block}))
       fail("unknown value on a control output");
     if (scan_out !== '0) fail($sformatf("scan_out is %h while test_mode is low", scan_out));
+    if (replay_valid && (act_ready || wgt_ready))
+      fail($sformatf("act_ready %b and wgt_ready %b while replay_valid is high", act_ready, wgt_ready));
 
     if (fault && !fault_seen) begin
       string text;
@@ -945,6 +963,74 @@ module santolina_conv_tb;
     expect_register("top INJ_ARM after arming", TOP_NODE, TOP_REG_INJ_ARM, 1);
   endtask
 
+  // arms every tile on an entry and bit of its own, and checks that writes while armed are dropped
+  task automatic arm_every_tile();
+    ring_frame_t frames[$];
+    int values[$];
+    int entry[TILES];
+    int bit_index[TILES];
+    foreach (entry[t]) begin
+      entry[t] = $urandom_range(BEATS - 1);
+      bit_index[t] = $urandom_range(43);
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_ENTRY, entry[t]));
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_BIT, bit_index[t]));
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_ARM, 1));
+    end
+    ring_writes(frames);
+
+    frames.delete();
+    foreach (entry[t]) begin
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_ENTRY, (entry[t] + 1) % BEATS));
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_BIT, 43 - bit_index[t]));
+    end
+    ring_writes(frames);
+
+    frames.delete();
+    for (int t = 0; t < TILES; t++) begin
+      frames.push_back(ring_frame(1, t, TILE_REG_INJ_ARM, 0));
+      frames.push_back(ring_frame(1, t, TILE_REG_INJ_ENTRY, 0));
+      frames.push_back(ring_frame(1, t, TILE_REG_INJ_BIT, 0));
+    end
+    ring_reads(frames, values);
+    foreach (entry[t]) begin
+      expect_value($sformatf("tile %0d INJ_ARM after arming", t), values[3 * t], 1);
+      expect_value($sformatf("tile %0d INJ_ENTRY written while armed", t), values[3 * t + 1], entry[t]);
+      expect_value($sformatf("tile %0d INJ_BIT written while armed", t), values[3 * t + 2], bit_index[t]);
+    end
+  endtask
+
+  // a staged write to every tile while the apply holds them locked
+  task automatic expect_every_tile_locked(string when);
+    ring_frame_t frames[$];
+    int values[$];
+    int shift[TILES];
+    foreach (shift[t]) begin
+      shift[t] = staged_layer.channel[TILE_CHANNELS * t + t % TILE_CHANNELS].shift;
+      frames.push_back(ring_frame(0, t, 8 * (t % TILE_CHANNELS) + TILE_REG_SHIFT, (shift[t] + 1) % 64));
+    end
+    ring_writes(frames);
+
+    frames.delete();
+    foreach (shift[t]) begin
+      frames.push_back(ring_frame(1, t, TILE_REG_STATUS, 0));
+      frames.push_back(ring_frame(1, t, 8 * (t % TILE_CHANNELS) + TILE_REG_SHIFT, 0));
+    end
+    ring_reads(frames, values);
+    foreach (shift[t]) begin
+      expect_value($sformatf("%s: tile %0d STATUS after a locked write", when, t), values[2 * t], 8'h03);
+      expect_value($sformatf("%s: tile %0d staged SHIFT after a locked write", when, t), values[2 * t + 1],
+                   shift[t]);
+    end
+
+    frames.delete();
+    for (int t = 0; t < TILES; t++) frames.push_back(ring_frame(0, t, TILE_REG_STATUS, $urandom_range(255)));
+    ring_writes(frames);
+    frames.delete();
+    for (int t = 0; t < TILES; t++) frames.push_back(ring_frame(1, t, TILE_REG_STATUS, 0));
+    ring_reads(frames, values);
+    foreach (values[t]) expect_value($sformatf("%s: tile %0d STATUS after clearing", when, t), values[t], 8'h01);
+  endtask
+
   function automatic longint block_interval(int first, int last);
     longint worst;
     worst = 0;
@@ -978,8 +1064,20 @@ module santolina_conv_tb;
 
   task automatic test_stalls();
     longint cycles;
+    longint limit;
     int toggled;
+    int steady;
     start_run(random_layer(8, 0));
+
+    // block 1 follows block 0 at once, and nothing leaves until block 0 has long committed
+    out_mode = OUT_LOW;
+    void'(add_blocks(2));
+    while (act_block == 0 && act_beat == 0 && clk_edge < 20000 && !finished) @(posedge clk);
+    wait_cycles(400);
+    if (beats_received != 0) fail("an output beat was taken while out_ready was low");
+    out_mode = OUT_ALWAYS;
+    wait_drained("second block behind a held release");
+
     out_mode = OUT_STALLS;
     void'(add_blocks(12));
     void'(add_bad_block(1));
@@ -987,7 +1085,7 @@ module santolina_conv_tb;
     void'(add_bad_block(1, 0));
     void'(add_blocks(7));
     wait_drained("stalls");
-    if (engine.out_block != 30) fail("not every stalled block left");
+    if (engine.out_block != 32) fail("not every stalled block left");
 
     out_mode = OUT_TOGGLE;
     toggled = first_beat_edge.size();
@@ -995,8 +1093,19 @@ module santolina_conv_tb;
     wait_drained("toggling out_ready");
     cycles = block_interval(toggled + 4, toggled + 15);
     figure("block_cycles_k8", cycles);
-    if (cycles > 8 * SLOTS + SLOTS + 5 * SLOTS + 9)
-      fail($sformatf("block time with out_ready toggling %0d cycles", cycles));
+
+    // two cycles a beat while out_ready toggles, and the release overlaps the next block
+    limit = 9 * SLOTS + 9;
+    if (cycles > limit) fail($sformatf("block time with out_ready toggling %0d cycles, limit %0d", cycles, limit));
+
+    out_mode = OUT_ALWAYS;
+    steady = first_beat_edge.size();
+    void'(add_blocks(10));
+    wait_drained("full rate at K = 8");
+    cycles = block_interval(steady + 3, steady + 9);
+    note($sformatf("block time at K = 8 with out_ready high: %0d cycles", cycles));
+    limit = SLOTS + 5 * SLOTS + 9;
+    if (cycles > limit) fail($sformatf("block time at K = 8 %0d cycles, limit %0d", cycles, limit));
     expect_counters("stalls", 2, 2, 0);
   endtask
 
@@ -1030,6 +1139,7 @@ module santolina_conv_tb;
   endtask
 
   task automatic test_checksum();
+    layer_setting late_layer;
     int index;
     out_mode = OUT_RANDOM;
     replay_delay_max = 12;
@@ -1045,9 +1155,18 @@ module santolina_conv_tb;
     arm_top_injection(SLOTS - 1, $urandom_range(35));
     ring_write(TOP_NODE, TOP_REG_INJ_SLOT, 0);
     expect_register("INJ_SLOT written while armed", TOP_NODE, TOP_REG_INJ_SLOT, SLOTS - 1);
+    replay_hold = 1;
     index = add_rejected_block(1);
     blocks[index].measure_verdict = 1;
     void'(add_blocks(1));
+
+    // new values named for the block that waits for its replay are late and change nothing
+    wait_for(replay_seen, "replay request after the top injection", 20000);
+    late_layer = current_layer.copy();
+    for (int i = 0; i < 4; i++) late_layer.channel[$urandom_range(CHANNELS - 1)].zero = random_signed(-60, 60);
+    stage_layer(late_layer);
+    apply_now(index, APPLY_LATE, "apply for a block that waits for its replay");
+    replay_hold = 0;
     wait_drained("top injection at the last slot");
     expect_register("top INJ_ARM after the flip", TOP_NODE, TOP_REG_INJ_ARM, 0);
     if (verdict_cycles.size() != 3) fail($sformatf("%0d verdicts measured, 3 expected", verdict_cycles.size()));
@@ -1099,10 +1218,38 @@ module santolina_conv_tb;
   endtask
 
   task automatic test_reject_busy();
+    layer_setting layer;
+    int taken_before;
     out_mode = OUT_ALWAYS;
     replay_wait_mode = WAIT_HOLD;
     replay_delay_max = 20;
-    start_run(quick_layer(64));
+    start_run(quick_layer(8));
+
+    // checksum reject of block 0 while both sources hold beats of block 1
+    arm_top_injection($urandom_range(SLOTS - 1), $urandom_range(35));
+    void'(add_rejected_block(1));
+    void'(add_blocks(2));
+    wait_drained("checksum reject with held beats");
+    if (held_across_replay == 0) fail("the source held no beat of block 1 across replay_valid");
+    expect_counters("checksum reject with held beats", 1, 1, 0);
+
+    // the replay handshake comes 100 cycles late, with both sources still offering
+    replay_delay_min = 100;
+    replay_delay_max = 100;
+    arm_top_injection($urandom_range(SLOTS - 1), $urandom_range(35));
+    void'(add_rejected_block(1));
+    void'(add_blocks(2));
+    wait_drained("late replay handshake");
+    replay_delay_min = 0;
+    replay_delay_max = 20;
+    expect_counters("late replay handshake", 2, 2, 0);
+
+    // residue and checksum rejects while both streams run at full rate
+    layer = current_layer.copy();
+    layer.depth = 64;
+    change_layer(layer, blocks.size());
+    taken_before = taken_at_replay_edge;
+    held_across_replay = 0;
     arm_tile_injection($urandom_range(TILES - 1), $urandom_range(BEATS - 1), $urandom_range(43));
     void'(add_rejected_block(1));
     void'(add_blocks(2));
@@ -1113,12 +1260,16 @@ module santolina_conv_tb;
     void'(add_bad_block(1, 0));
     void'(add_blocks(2));
     wait_drained("rejects under full-rate streams");
+    await_apply(APPLY_TAKEN, "depth 64");
     if (held_across_replay < 3)
       fail($sformatf("the source held a beat of a later block across replay_valid only %0d times", held_across_replay));
-    expect_counters("reject_busy", 3, 4, 0);
+    note($sformatf("beats taken at the edge that raised replay_valid: %0d", taken_at_replay_edge - taken_before));
+    if (taken_at_replay_edge == taken_before) fail("no beat was taken at the edge that raised replay_valid");
+    expect_counters("reject_busy", 5, 6, 0);
   endtask
 
   task automatic test_fault();
+    layer_setting layer;
     int counts[TILES];
     int tile;
     int entry;
@@ -1179,6 +1330,23 @@ module santolina_conv_tb;
     apply_now(0, APPLY_TAKEN, "apply after the second fault");
     void'(add_blocks(2));
     wait_drained("blocks after the second fault");
+
+    // FAULTS counts on past 64, with one fault after each core reset
+    layer = current_layer.copy();
+    layer.depth = 8;
+    stage_layer(layer);
+    current_layer = layer.copy();
+    for (int i = 0; i < 63 && !finished; i++) begin
+      core_reset_pulse();
+      void'(add_bad_block(2, -1, 0));
+      apply_written = 1;
+      ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
+      wait_for(fault_seen, $sformatf("fault %0d", i + 3), 3000);
+
+      // a core reset may drop an event still crossing, so the fault and the second checksum error get time to land
+      repeat (8) @(posedge ring_clk);
+    end
+    expect_counters("after 65 faults", 128, 65, 65);
   endtask
 
   task automatic test_layer();
@@ -1196,7 +1364,7 @@ module santolina_conv_tb;
 
     // staged values wait in the tiles while the old layer runs
     stage_layer(new_layer);
-    first = 6;
+    first = 8;
     void'(add_blocks(first - 1));
     void'(add_bad_block(1));
     issue_apply(first);
@@ -1210,11 +1378,7 @@ module santolina_conv_tb;
     ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, value);
     if ((value & 8'h11) != 8'h11) fail($sformatf("APPLY_STATUS %h after a refused apply", value));
     ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
-    ring_write(3, 8 + TILE_REG_SHIFT, (new_layer.channel[13].shift + 1) % 64);
-    expect_register("tile 3 STATUS after a locked write", 3, TILE_REG_STATUS, 8'h03);
-    expect_register("staged SHIFT after a locked write", 3, 8 + TILE_REG_SHIFT, new_layer.channel[13].shift);
-    ring_write(3, TILE_REG_STATUS, 8'hff);
-    expect_register("tile 3 STATUS after clearing", 3, TILE_REG_STATUS, 8'h01);
+    expect_every_tile_locked("apply behind a rejected block");
     ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, value);
     if ((value & 8'h11) != 8'h01) fail($sformatf("APPLY_STATUS %h after clearing the refused bit", value));
     await_apply(APPLY_TAKEN, "apply behind a rejected block");
@@ -1253,9 +1417,6 @@ module santolina_conv_tb;
 
   task automatic test_counters();
     int counts[TILES];
-    int first_tile;
-    int second_tile;
-    int entry;
     foreach (counts[t]) counts[t] = 0;
     out_mode = OUT_RANDOM;
     start_run(quick_layer(8));
@@ -1267,23 +1428,14 @@ module santolina_conv_tb;
     void'(add_blocks(2));
     wait_drained("checksum rejects");
 
-    first_tile = $urandom_range(TILES - 1);
-    arm_tile_injection(first_tile, $urandom_range(BEATS - 1), $urandom_range(43));
-    void'(add_rejected_block(1));
-    void'(add_blocks(1));
-    wait_drained("one residue error");
-    counts[first_tile]++;
-
-    // two flips in one drain, three entries apart
-    second_tile = (first_tile + 1 + $urandom_range(TILES - 2)) % TILES;
-    entry = $urandom_range(BEATS - 4);
-    arm_tile_injection(first_tile, entry, $urandom_range(43));
-    arm_tile_injection(second_tile, entry + 3, $urandom_range(43));
-    void'(add_rejected_block(1));
-    void'(add_blocks(1));
-    wait_drained("two residue errors");
-    counts[first_tile]++;
-    counts[second_tile]++;
+    // every tile flips one entry of the same drain, twice
+    for (int round = 1; round <= 2; round++) begin
+      arm_every_tile();
+      void'(add_rejected_block(1));
+      void'(add_blocks(1));
+      wait_drained($sformatf("residue errors in every tile, round %0d", round));
+      foreach (counts[t]) counts[t]++;
+    end
     wait_cycles(300);
     expect_counters("after the errors", 3, 5, 0);
     expect_residue_errors("after the errors", counts);
@@ -1316,6 +1468,21 @@ module santolina_conv_tb;
     expect_counters("one more reject", 1, 1, 0);
     ring_write(TOP_NODE, TOP_REG_CSUM_ERRORS, $urandom_range(255));
     expect_counters("after clearing CSUM_ERRORS", 0, 1, 0);
+
+    // events that come while the ring clock stands still wait on the core side, and each is counted once
+    arm_every_tile();
+    ring_clock_stopped = 1;
+    void'(add_rejected_block(1));
+    void'(add_bad_block(1));
+    void'(add_bad_block(1));
+    void'(add_blocks(1));
+    void'(add_bad_block(1, 0));
+    wait_drained("rejects with the ring clock stopped");
+    ring_clock_stopped = 0;
+    repeat (80) @(posedge ring_clk);
+    foreach (counts[t]) counts[t] = 1;
+    expect_counters("after the ring clock stopped", 3, 5, 0);
+    expect_residue_errors("after the ring clock stopped", counts);
   endtask
 
   task automatic test_resets();
@@ -1325,8 +1492,9 @@ module santolina_conv_tb;
     register_checks();
     void'(add_blocks(6));
 
-    // core reset in mid-traffic, with the sources offering the new block 0 throughout
-    wait_cycles(500);
+    // core reset in mid-traffic, once the block index has moved on from 0
+    while (engine.out_block < 2 && clk_edge < 20000 && !finished) @(posedge clk);
+    wait_cycles(120);
     core_reset_start();
     void'(add_bad_block(1, 1));
     void'(add_blocks(2));
@@ -1354,8 +1522,25 @@ module santolina_conv_tb;
     apply_now(0, APPLY_TAKEN, "apply after the cancelled one");
     wait_drained("after the cancelled apply");
 
-    // ring reset in mid-traffic and in mid-frame
     expect_counters("after a cancelled apply", 1, 1, 0);
+
+    // a ring reset drops an apply that waits for a block the stopped core never reaches
+    core_reset_pulse();
+    void'(add_blocks(2));
+    issue_apply(5);
+    ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, value);
+    if (value < 0 || !value[0]) fail($sformatf("APPLY_STATUS %h while the apply for block 5 waits", value));
+    ring_reset_start();
+    ring_reset_end();
+    repeat (30) @(posedge ring_clk);
+    if (act_block != 0 || act_beat != 0 || wgt_block != 0 || wgt_index != 0)
+      fail("a beat was taken after a ring reset dropped the apply");
+    expect_register("APPLY_STATUS after the dropped apply", TOP_NODE, TOP_REG_APPLY_STATUS, 0);
+    stage_layer(current_layer);
+    apply_now(0, APPLY_TAKEN, "apply after the dropped one");
+    wait_drained("after the dropped apply");
+
+    // ring reset in mid-traffic and in mid-frame
     void'(add_blocks(4));
     wait_cycles(200);
     ring_tx.push_back('{1'b1, 8'h8c, 1'b0});
