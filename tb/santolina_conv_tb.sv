@@ -688,6 +688,39 @@ module santolina_conv_tb;
     staged_layer = layer.copy();
   endtask
 
+  // every staged register of every node reads back what was last staged
+  task automatic expect_staged(string when);
+    ring_frame_t frames[$];
+    int expected[$];
+    int values[$];
+    int code;
+    code = depth_code(staged_layer.depth);
+    frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_DEPTH_LO, 0));
+    expected.push_back(code & 8'hff);
+    frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_DEPTH_HI, 0));
+    expected.push_back(code >> 8);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int node;
+      int base;
+      node = c / TILE_CHANNELS;
+      base = 8 * (c % TILE_CHANNELS);
+      frames.push_back(ring_frame(1, node, base + TILE_REG_MULT_LO, 0));
+      expected.push_back(staged_layer.channel[c].multiplier & 8'hff);
+      frames.push_back(ring_frame(1, node, base + TILE_REG_MULT_HI, 0));
+      expected.push_back(staged_layer.channel[c].multiplier >> 8);
+      frames.push_back(ring_frame(1, node, base + TILE_REG_SHIFT, 0));
+      expected.push_back(staged_layer.channel[c].shift);
+      frames.push_back(ring_frame(1, node, base + TILE_REG_ZERO, 0));
+      expected.push_back(staged_layer.channel[c].zero & 8'hff);
+      frames.push_back(ring_frame(1, node, base + TILE_REG_RELU, 0));
+      expected.push_back(staged_layer.channel[c].relu);
+    end
+    ring_reads(frames, values);
+    foreach (frames[i])
+      expect_value($sformatf("%s: node %0d address %02x", when, frames[i].command[3:0], frames[i].address),
+                   values[i], expected[i]);
+  endtask
+
   task automatic issue_apply(int block);
     ring_write(TOP_NODE, TOP_REG_APPLY_LO, block & 8'hff);
     ring_write(TOP_NODE, TOP_REG_APPLY_HI, (block >> 8) & 8'hff);
@@ -1119,6 +1152,7 @@ module santolina_conv_tb;
     extra_weight_beats = 1;
     out_mode = OUT_RANDOM;
     start_run(random_layer(8, 1));
+    expect_staged("params, first layer");
     void'(add_blocks(6));
 
     for (int i = 0; i < 3; i++) begin
@@ -1569,6 +1603,24 @@ module santolina_conv_tb;
     expect_counters("resets", 0, 0, 0);
   endtask
 
+  // a value in every staged register that differs from its neighbours' in the
+  // same tile, so that a decode that reads one register for another shows
+  task automatic staged_pattern_check();
+    layer_setting saved;
+    layer_setting pattern;
+    saved = staged_layer.copy();
+    pattern = staged_layer.copy();
+    for (int c = 0; c < CHANNELS; c++) begin
+      pattern.channel[c].multiplier = ((c + 1) << 9) | (c * 5 + 1);
+      pattern.channel[c].shift = c + 15;
+      pattern.channel[c].zero = c * 3 - 70;
+      pattern.channel[c].relu = ((c % TILE_CHANNELS) >> 1) & 1;
+    end
+    stage_layer(pattern, 1);
+    expect_staged("staged pattern");
+    stage_layer(saved, 1);
+  endtask
+
   // identification, reset values, field widths and frames that no node carries out
   task automatic register_checks();
     ring_frame_t frames[$];
@@ -1593,6 +1645,7 @@ module santolina_conv_tb;
     ring_write(2, 16 + TILE_REG_RELU, staged_layer.channel[10].relu);
     expect_register("MULT_HI of channel 10", 2, 16 + TILE_REG_MULT_HI, staged_layer.channel[10].multiplier >> 8);
     expect_register("ZERO of channel 10", 2, 16 + TILE_REG_ZERO, staged_layer.channel[10].zero & 8'hff);
+    staged_pattern_check();
 
     expect_no_register(TOP_NODE, 8'h06, 1);
     expect_no_register(TOP_NODE, 8'h0b, 0);

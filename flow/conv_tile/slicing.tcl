@@ -105,8 +105,8 @@ proc slicing::column_x {band columns column} {
 
 # flops of each family, by the indices in their names
 set families {
-  weights      {^u_weights\.weight_q\[(\d+)\]\[(\d+)\]\[(\d+)\]\[(\d+)\]}
-  accumulators {^u_accumulators\.acc_q\[(\d+)\]\[(\d+)\]\[(\d+)\]}
+  weights      {^u_weights\.g_buffer\[(\d+)\]\.g_channel\[(\d+)\]\.g_input\[(\d+)\]\.weight_q\[(\d+)\]}
+  accumulators {^u_accumulators\.g_slot\[(\d+)\]\.g_bank\[(\d+)\]\.acc_q\[(\d+)\]}
   slot_sum     {^u_slot_sum\.sum_q\[(\d+)\]}
 }
 set members {}
@@ -147,11 +147,11 @@ foreach member $weights {
 
 # accumulators: the bits of a bank in four tiers of columns, a row for each slot
 set banks [dict get $members accumulators]
-set slots [slicing::extent $banks 2]
+set slots [slicing::extent $banks 1]
 set tier_bits [expr {([slicing::extent $banks 3] + 3) / 4}]
 set bank_row [slicing::row_at 0.56]
 foreach member $banks {
-  lassign $member inst channel slot bit
+  lassign $member inst slot channel bit
   set tier [expr {$bit / $tier_bits}]
   slicing::place_flop $inst [slicing::column_x $channel $tier_bits [expr {$bit % $tier_bits}]] [expr {$bank_row + $tier * ($slots + 2) + $slot}]
 }

@@ -13,13 +13,14 @@ module output_buffer
   output logic [7:0]          out_data
 );
 
-  // verilator lint_off MULTIDRIVEN
-  logic [7:0]  entry_q [ENTRIES];
-  // verilator lint_on MULTIDRIVEN
-  logic        read_clk;
+  logic [ENTRIES-1:0][7:0]  stored_entries;
+  logic                     read_clk;
 
+  // each entry keeps its own register under its own gate, because an array
+  // written under several gated clocks is left unmapped by the RTL reader
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic entry_clk;
+    logic       entry_clk;
+    logic [7:0] entry_q;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -29,8 +30,10 @@ module output_buffer
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q[i] <= write_data;
+      entry_q <= write_data;
     end
+
+    assign stored_entries[i] = entry_q;
   end
 
   // release read at edge 1
@@ -42,7 +45,7 @@ module output_buffer
   );
 
   always_ff @(posedge read_clk) begin
-    out_data <= entry_q[read_entry];
+    out_data <= stored_entries[read_entry];
   end
 
   always_ff @(posedge clk) begin

@@ -10,10 +10,10 @@ module weight_buffer
   output logic [TILE_CHANNELS-1:0][INPUTS-1:0][WGT_W-1:0] weights
 );
 
-  // verilator lint_off MULTIDRIVEN
-  logic [WGT_W-1:0] weight_q [2][TILE_CHANNELS][INPUTS];
-  // verilator lint_on MULTIDRIVEN
+  logic [1:0][TILE_CHANNELS-1:0][INPUTS-1:0][WGT_W-1:0] stored_weights;
 
+  // each buffer keeps its own registers under its own gate, because an array
+  // written under both gated clocks is left unmapped by the RTL reader
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     logic buffer_clk;
 
@@ -26,19 +26,17 @@ module weight_buffer
 
     for (genvar c = 0; c < TILE_CHANNELS; c++) begin : g_channel
       for (genvar k = 0; k < INPUTS; k++) begin : g_input
+        logic [WGT_W-1:0] weight_q;
+
         always_ff @(posedge buffer_clk) begin
-          weight_q[buffer][c][k] <= load_data[(c*INPUTS+k)*WGT_W +: WGT_W];
+          weight_q <= load_data[(c*INPUTS+k)*WGT_W +: WGT_W];
         end
+
+        assign stored_weights[buffer][c][k] = weight_q;
       end
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < TILE_CHANNELS; c++) begin
-      for (int k = 0; k < INPUTS; k++) begin
-        weights[c][k] = read_select ? weight_q[1][c][k] : weight_q[0][c][k];
-      end
-    end
-  end
+  assign weights = read_select ? stored_weights[1] : stored_weights[0];
 
 endmodule
