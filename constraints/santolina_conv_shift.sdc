@@ -54,11 +54,16 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan chains
-# chain 9 of every tile and the top's last chain run on ring_clk
-set ring_chains {9 19 29 39 49 59 69 79 89 99 109 119 131}
+# the last chain of every tile and the top's chain 159 run on ring_clk
+set ring_chains {159}
+for {set tile 0} {$tile < 12} {incr tile} {
+  lappend ring_chains [expr {12 * $tile + 11}]
+}
 set core_chains {}
-for {set chain 0} {$chain < 132} {incr chain} {
-  if {$chain ni $ring_chains} { lappend core_chains $chain }
+for {set chain 0} {$chain < 160} {incr chain} {
+  if {$chain ni $ring_chains} {
+    lappend core_chains $chain
+  }
 }
 set core_scan_in [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
 set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]

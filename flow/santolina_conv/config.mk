@@ -9,14 +9,17 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export VERILOG_FILES = $(TOP_BUILD)/synth/santolina_conv.v
 export SDC_FILE = $(TOP_SDC)
 
-# slow and fast corners, tile views from its placed database
+# slow and fast corners; the tile's views come from its routed layout once
+# that exists, else from its placed database (TOP_TILE_VIEWS, set by top.mk)
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BUILD)/views/conv_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_BUILD)/views/conv_tile_fast.lib
-export ADDITIONAL_LIBS = $(TOP_BUILD)/views/conv_tile_slow.lib
-export ADDITIONAL_LEFS = $(TOP_BUILD)/views/conv_tile.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/conv_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/conv_tile_fast.lib
+export ADDITIONAL_LIBS = $(TOP_TILE_VIEWS)/conv_tile_slow.lib
+export ADDITIONAL_LEFS = $(TOP_TILE_VIEWS)/conv_tile.lef
+export ADDITIONAL_GDS = $(wildcard $(TOP_TILE_VIEWS)/conv_tile.gds)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
+export SKIP_REPORT_METRICS = 1
 
 # floorplan: the L, its pins, the tiles and the grid
 -include $(TOP_BUILD)/outline.mk
@@ -36,3 +39,35 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# scan: the flops are swapped by floorplan.tcl and stitched after global
+# placement into chains 144 to 158 on the core clock and 159 on the ring clock
+export TOP_SCAN_FIRST_CHAIN = 144
+export TOP_SCAN_CHAINS = 16
+export TOP_SCAN_CLOCKS = clk 15 ring_clk 1
+export TOP_SCAN_MAX_FLOPS = 500
+export TOP_SCAN_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_SCAN_FANOUT = 24
+export TOP_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
+
+# clock tree: the port budgets follow the tree, so timing is repaired only
+# after the hook has read the constraints again
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/gated_trees.tcl
+export TOP_GATE_SPAN = 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC = $(TOP_SDC)
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing: signals on M2 to M7, the mesh alone on M8 and M9
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export TOP_ROUTE_TOOL_TCL = $(abspath $(TOP_FLOW_DIR)/../../tools/top_route.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_report.tcl
+# asap7 has no antenna rules
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final report with the extracted wires read at each corner
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_timing.tcl

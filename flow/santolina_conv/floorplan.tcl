@@ -31,6 +31,9 @@ foreach row [$block getRows] {
   }
 }
 
+# scan flops, before the regions take their members
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 # placement regions
 # each group's distribution stages sit in the arm that its tiles' inputs
 # face, and its spine stages in the arm beside their outputs; the hub square

@@ -1,0 +1,11 @@
+# capacity kept free on each layer for the detailed router; M6 and M7
+# carry the beats and slot sums over the tiles
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.2
+set_global_routing_layer_adjustment M7 0.2
+
+# settings of the router's own, kept with the tools
+source $::env(TOP_ROUTE_TOOL_TCL)

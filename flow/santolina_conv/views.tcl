@@ -1,0 +1,26 @@
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+
+read_db $::env(VIEW_DATABASE)
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+
+# the port delays follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(VIEW_RC)
+
+# asap7 has one set of extraction rules, so the three corners' parasitics are equal
+extract_parasitics -ext_model_file $::env(VIEW_RULES)
+write_spef $views/santolina_conv_$corner.spef
+read_spef $views/santolina_conv_$corner.spef
+
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name santolina_conv_$corner $views/santolina_conv_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/santolina_conv.lef
+}
