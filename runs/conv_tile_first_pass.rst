@@ -101,3 +101,13 @@ Open
 ----
 
 The checks mutants, levels, goals, faults and record of the full run had not ended when this record was written, nor had the clocks check of the partial run, so they are unchecked here. On the layout after the fixes, placement, structure, routing, electrical, parasitics, slack and corners passed, and no other check was run. That layout was built in a trial folder with the committed settings, and ``build/conv_tile/final`` still holds the first one until ``make tile-final tile-views`` runs again. Flat timing of the tile under the top was not run.
+
+Second full run
+---------------
+
+After the storage arrays became registers of each gated clock (commit 69c1740), the tile was built again with the slew aim and the hold margin above (setup +19.9 ps and hold +12.9 ps at the slow corner, setup +126.8 ps and hold +6.4 ps at the fast one, no router violation, every sliced flop on its site) and the whole sign-off ran once more in 42 minutes with ``-j 4``. The rtl check now reads the RTL and passes, with 518 of 15,370 compare points (all in ``u_multipliers.products``) resting on 20,000 random cycles, and the clocks check passes. Two items remain::
+
+    fail slew/func/SS: 85 pins over; worst u_accumulators.g_slot[2].g_bank[0].acc_q[27]$_DFF_P_/SE 0.3724 ns (at most 0.32)
+    ERROR record: runs/signoff.csv is missing
+
+The first is the scan-enable tree, which gives each buffer 24 pins; a smaller fanout is the next change. The second needs a recorded run. The rows for rtl, clocks and mutants that this run still carried were stale and have been removed.

@@ -72,8 +72,43 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - not run
      - 4,927.5
      - 33,428
+   * - ``tile-pass-1``
+     - 0fdb4d5
+     - ``conv_tile``
+     - GDS and views, full sign-off
+     - +4.7
+     - 0
+     - +4.7 (fast)
+     - 0
+     - 0
+     - 3,615
+     - 
+   * - ``tile-pass-2``
+     - 69c1740
+     - ``conv_tile``
+     - GDS and views, full sign-off
+     - +19.9
+     - 0
+     - +6.4 (fast)
+     - 0
+     - 0
+     - 3,713
+     - 
+   * - ``top-pass-1``
+     - 9904131
+     - ``santolina_conv``
+     - GDS, full sign-off
+     - +8.4 (global route)
+     - 0
+     - +8.0 (fast, global route)
+     - 1 gcell edge
+     - 4,807
+     - 6,644.5
+     - 46,112
 
 Records of the runs that decided something:
 
 - ``slots-16`` and ``slots-18``: :doc:`slots`
 - ``trial-place``: :doc:`trial_place`
+- ``tile-pass-1`` and ``tile-pass-2``: :doc:`conv_tile_first_pass`
+- ``top-pass-1``: :doc:`santolina_conv_first_pass`
