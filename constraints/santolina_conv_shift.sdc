@@ -54,13 +54,13 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan chains
-# the last chain of every tile and the top's chain 159 run on ring_clk
-set ring_chains {159}
+# the last chain of every tile and the top's chain 160 run on ring_clk
+set ring_chains {160}
 for {set tile 0} {$tile < 12} {incr tile} {
   lappend ring_chains [expr {12 * $tile + 11}]
 }
 set core_chains {}
-for {set chain 0} {$chain < 160} {incr chain} {
+for {set chain 0} {$chain < 161} {incr chain} {
   if {$chain ni $ring_chains} {
     lappend core_chains $chain
   }

@@ -65,4 +65,4 @@ The partition routes signals on M1 to M7 and has its supply mesh on M8 and M9, t
 Test
 ----
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. The 160 chains are listed in the interface document. The scan outputs are low while ``test_mode`` is low.
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. The 161 chains are listed in the interface document. The scan outputs are low while ``test_mode`` is low.

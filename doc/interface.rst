@@ -353,15 +353,15 @@ Test
      - in
      - bypasses the reset synchronizers and enables the scan outputs
    * - ``scan_in``
-     - 160
+     - 161
      - in
      - chain inputs
    * - ``scan_out``
-     - 160
+     - 161
      - out
      - chain outputs, low while ``test_mode`` is low
 
-Chains 0 to 143 are the tiles' (tile t has chains 12t to 12t + 11, of which the last is on ``ring_clk``). Chains 144 to 158 are the top's on ``clk`` and chain 159 the top's on ``ring_clk``. Each holds at most 500 flops. In functional use ``scan_en`` and ``test_mode`` are low.
+Chains 0 to 143 are the tiles' (tile t has chains 12t to 12t + 11, of which the last is on ``ring_clk``). Chains 144 to 159 are the top's on ``clk`` and chain 160 the top's on ``ring_clk``. Each holds at most 500 flops. In functional use ``scan_en`` and ``test_mode`` are low.
 
 Requests that meet
 ------------------

@@ -49,7 +49,7 @@ package santolina_pkg;
 
   // scan
   localparam int TILE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 17;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // register ring

@@ -25,7 +25,7 @@ lib = { slow = "build/conv_tile/final/conv_tile_slow.lib", typical = "build/conv
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flops are swapped in after the floorplan and stitched into chains 144 to 159 after the first global placement, each chain ending in a gate held by test_mode"
+reason = "the top's scan flops are swapped in after the floorplan and stitched into chains 144 to 160 after the first global placement, each chain ending in a gate held by test_mode"
 
 [[crossing]]
 scheme = "reset"

@@ -78,7 +78,7 @@ scan-check-tile: $(TILE_RESULTS)/3_place.odb
 
 # any stitched netlist, for instance the top with the tile's netlist:
 # make scan-check SCAN_TOP=santolina_conv SCAN_NETLISTS="TOP.v TILE.v" \
-#   SCAN_CLOCKS="ring_clk=11-143/12,159 clk=others"
+#   SCAN_CLOCKS="ring_clk=11-143/12,160 clk=others"
 SCAN_TOP ?=
 SCAN_NETLISTS ?=
 SCAN_CLOCKS ?=

@@ -42,10 +42,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # scan: the flops are swapped by floorplan.tcl and stitched after global
-# placement into chains 144 to 158 on the core clock and 159 on the ring clock
+# placement into chains 144 to 159 on the core clock and 160 on the ring clock
 export TOP_SCAN_FIRST_CHAIN = 144
-export TOP_SCAN_CHAINS = 16
-export TOP_SCAN_CLOCKS = clk 15 ring_clk 1
+export TOP_SCAN_CHAINS = 17
+export TOP_SCAN_CLOCKS = clk 16 ring_clk 1
 export TOP_SCAN_MAX_FLOPS = 500
 export TOP_SCAN_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_SCAN_FANOUT = 24

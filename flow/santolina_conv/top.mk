@@ -220,6 +220,6 @@ top-views-final: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_FINAL)/santolina_con
 top-scan-check: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/check_scan.tcl
 	mkdir -p $(TOP_BUILD)/reports
 	SCAN_DATABASE=$< SCAN_REPORT=$(TOP_BUILD)/reports/scan_chains.txt \
-	SCAN_FIRST_CHAIN=144 SCAN_CLOCKS="clk 15 ring_clk 1" SCAN_MAX_FLOPS=500 \
+	SCAN_FIRST_CHAIN=144 SCAN_CLOCKS="clk 16 ring_clk 1" SCAN_MAX_FLOPS=500 \
 	  $(call layout_script,$(TOP_FLOW)/check_scan.tcl) > $(TOP_BUILD)/reports/scan_chains.log 2>&1; \
 	  status=$$?; cat $(TOP_BUILD)/reports/scan_chains.txt; exit $$status

@@ -353,7 +353,7 @@ def main():
     prepare_parser.add_argument("--flavour", action="append", default=[],
                                 help="SUFFIX=MODEL_SUFFIX: cells with SUFFIX use the model named with MODEL_SUFFIX")
     prepare_parser.add_argument("--clock", action="append", required=True,
-                                help="CLOCK=LIST: chains on CLOCK, as 0-10, 11-143/12,159 or others")
+                                help="CLOCK=LIST: chains on CLOCK, as 0-10, 11-143/12,160 or others")
     prepare_parser.add_argument("--set", action="append", default=[], help="PORT=VALUE for an input, else 0")
     prepare_parser.add_argument("--scan-in", default="scan_in")
     prepare_parser.add_argument("--scan-out", default="scan_out")
