@@ -123,6 +123,7 @@ foreach other [lsort -integer -index 1 [lsort -integer -index 2 $others]] {
 set buffer_master [[ord::get_db] findMaster $::env(TILE_SCAN_BUFFER)]
 set fanout $::env(TILE_SCAN_FANOUT)
 set level 0
+set tree {}
 while {[llength $loads] > $fanout} {
   set drivers {}
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
@@ -142,6 +143,7 @@ while {[llength $loads] > $fanout} {
     }
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
+    lappend tree $buffer $net
     lappend drivers [$buffer findITerm A]
   }
   puts "scan enable tree: level $level drives [llength $loads] pins with [llength $drivers] buffers"
@@ -151,5 +153,11 @@ while {[llength $loads] > $fanout} {
 foreach iterm $loads {
   $iterm disconnect
   $iterm connect $root
+}
+
+# timing-driven global placement removes every buffer that is not held, and
+# the repair that follows left one inverter driving 85 scan enables
+foreach object $tree {
+  $object setDoNotTouch 1
 }
 global_connect
