@@ -248,7 +248,7 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 
 Floorplan
 ---------
 
-The die is an L: a square of side W with its north-east quarter removed for the accelerator's weight-buffer partition. Tiles 0 to 3 form the north-west group, 4 to 7 the south-west and 8 to 11 the south-east, each a 2 by 2 group with channels of 10 um between its tiles. The top's own logic lies in a spine along the seams between the groups: a west arm from the middle of the west edge to the notch corner and a south arm from the notch corner to the middle of the south edge, both 24 um wide, and arms of 12 um along both notch edges. The hub, around the notch corner, holds the sequencer, checksum lane, verdict unit and commit control. These units need about 1,100 um2 before buffering, more than the 430 um2 of rows where the arms cross, so they are placed in the arms and channels next to the corner. Activations, the ring, replay and fault enter at the west arm's end, weights on both notch edges beside the hub, and outputs leave at the south arm's end.
+The die is an L: a square of side W with its north-east quarter removed for the accelerator's weight-buffer partition. Tiles 0 to 3 form the north-west group, 4 to 7 the south-west and 8 to 11 the south-east, each a 2 by 2 group with channels of 10 um between its tiles. The top's own logic lies in a spine along the seams between the groups: a west arm from the middle of the west edge to the notch corner and a south arm from the notch corner to the middle of the south edge, both 24 um wide, and arms of 12 um along both notch edges. The hub, around the notch corner, holds the sequencer, checksum lane, verdict unit and commit control. These units need about 1,100 um2 before buffering, more than the 430 um2 of rows where the arms cross, so they spread along the arms next to the corner. Each group's distribution stages are held in a strip 8 um deep along the edge of the arm that its tiles' inputs face, and its spine stages in a strip along the arm beside their outputs. A placement region keeps every other cell out, so the rest of each arm is left to the hub's units and the repair buffers. Activations, the ring, replay and fault enter at the west arm's end, weights on both notch edges beside the hub, and outputs leave at the south arm's end.
 
 A tile has its inputs on its south edge and its outputs, ring and scan on its east edge. The north-west group is placed R0, the south-west group MX and the south-east group R180, so that every group faces the spine. The ring passes the tiles in index order.
 

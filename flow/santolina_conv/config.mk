@@ -22,6 +22,9 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
 export SKIP_REPORT_METRICS = 1
 
 # floorplan: the L, its pins, the tiles and the grid
+export TOP_ARM_UM
+# width of the strip of an arm, next to the tiles, that holds a group's stages
+export TOP_FENCE_UM = 8
 -include $(TOP_BUILD)/outline.mk
 export DIE_AREA
 export CORE_AREA
@@ -50,6 +53,7 @@ export TOP_SCAN_MAX_FLOPS = 500
 export TOP_SCAN_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_SCAN_FANOUT = 24
 export TOP_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
+export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree: the port budgets follow the tree, so timing is repaired only
 # after the hook has read the constraints again

@@ -5,10 +5,22 @@ source [file join [file dirname [info script]] geometry.tcl]
 # pin or wire of this block may enter it
 set notch [lmap value [list $half $half $side $side] { expr {round($value * $dbu)} }]
 odb::dbBlockage_create $block {*}$notch
+
+# the weight pins end on the notch's edges, M4 pins on its west edge and M3
+# pins on its south edge, and an obstruction that touches a pin is a short
+# to the router. on those layers the obstruction stands 0.1 um back from the
+# edge, which no wire of that layer's direction can run along.
+set pin_gap [expr {round(0.1 * $dbu)}]
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer {*}$notch
+  if {[$layer getType] ne "ROUTING"} {
+    continue
   }
+  lassign $notch x0 y0 x1 y1
+  switch [$layer getName] {
+    M4 { incr x0 $pin_gap }
+    M3 { incr y0 $pin_gap }
+  }
+  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
 }
 
 # rows that reach into the notch stop at its west edge; so does the row
@@ -35,18 +47,21 @@ foreach row [$block getRows] {
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 # placement regions
-# each group's distribution stages sit in the arm that its tiles' inputs
-# face, and its spine stages in the arm beside their outputs; the hub square
-# at the notch corner stays free for the sequencer and the checksum lane
+# each group's distribution stages sit in a strip of the arm that its tiles'
+# inputs face, and its spine stages in a strip of the arm beside their
+# outputs. a region keeps every other cell out, so the strips stay narrow:
+# regions that filled the arms left the hub's units and all repair buffers
+# only the hub square and the tiles' channels, which then overflowed.
 set low [expr {$half - $arm}]
 set high [expr {$half + $arm}]
+set fence $::env(TOP_FENCE_UM)
 set boxes [dict create \
-  u_dist_group0 [list 0 $half $low $high] \
-  u_dist_group1 [list 0 $low $low $half] \
-  u_dist_group2 [list $high $low $side $half] \
-  u_spine_group0 [list $low $high $half $side] \
-  u_spine_group1 [list $low 0 $half $low] \
-  u_spine_group2 [list $half 0 $high $low]]
+  u_dist_group0 [list 0 [expr {$high - $fence}] $low $high] \
+  u_dist_group1 [list 0 $low $low [expr {$low + $fence}]] \
+  u_dist_group2 [list $high $low $side [expr {$low + $fence}]] \
+  u_spine_group0 [list $low $high [expr {$low + $fence}] $side] \
+  u_spine_group1 [list $low 0 [expr {$low + $fence}] $low] \
+  u_spine_group2 [list [expr {$high - $fence}] 0 $high $low]]
 
 dict for {name box} $boxes {
   set members [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] "^$name\[./\]"]

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # die and spine, in microns
 set side [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set half [expr {$side / 2.0}]
-set arm 12.0
+set arm $::env(TOP_ARM_UM)
 set channel 10.0
 
 set tile [[ord::get_db] findMaster conv_tile]

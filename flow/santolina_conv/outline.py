@@ -4,7 +4,6 @@ import re
 import sys
 
 CHANNEL_UM = 10.0
-SPINE_UM = 24.0
 PORT_MARGIN_UM = 14.0
 
 # twice the row height, so that the middle of the die, where the spine's
@@ -24,7 +23,8 @@ def tile_size(lef_path):
 
 def main():
     width, height = tile_size(sys.argv[1])
-    side = 4 * max(width, height) + 2 * CHANNEL_UM + SPINE_UM + PORT_MARGIN_UM
+    spine = 2 * float(sys.argv[2])
+    side = 4 * max(width, height) + 2 * CHANNEL_UM + spine + PORT_MARGIN_UM
     side = math.ceil(side / GRID_UM - 1e-6) * GRID_UM
     print(f"TILE_SIZE = {width:.3f} {height:.3f}")
     print(f"DIE_AREA = 0 0 {side:.2f} {side:.2f}")

@@ -152,6 +152,42 @@ foreach chain $chains {
   incr index
 }
 
+# a buffer at every scan port, beside its pin; the ports were left unbuffered
+# by the flow since they are constant in functional mode
+proc buffer_port {block bterm master} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set load [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match BUF* [$load getName]]} {
+      return
+    }
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "port_buffered_$name"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+set port_buffer [[ord::get_db] findMaster $::env(TOP_SCAN_PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    buffer_port $block $bterm $port_buffer
+  }
+}
+
 # scan enable tree, each buffer driving a run of neighbours along the chains
 set root [port_net $block scan_en]
 set loads {}

@@ -50,7 +50,7 @@ TOP_CTS_ARGS := $(TOP_GATED_CTS_ARGS) -clk_nets {clk ring_clk}
 top_layout = start=$$(date +%s); \
   $(call layout_step,$(TOP_FLOW)/config.mk,$(1), \
   WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(abspath $(TOP_SDC)) \
-  TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' TOP_GATED_CTS_ARGS='$(TOP_GATED_CTS_ARGS)' \
+  TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_ARM_UM=$(TOP_ARM_UM) DONT_USE_CELLS='$(ASAP7_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' TOP_GATED_CTS_ARGS='$(TOP_GATED_CTS_ARGS)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc) \
   > $(TOP_BUILD)/$(or $(2),$(1)).log 2>&1 || { tail -30 $(TOP_BUILD)/$(or $(2),$(1)).log; exit 1; }; \
   echo "$(or $(2),$(1)) $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/times.txt
@@ -83,9 +83,12 @@ $(TOP_VIEWS)/conv_tile.lef: $(TOP_VIEWS)/conv_tile_slow.lib $(TOP_VIEWS)/conv_ti
                             $(TOP_VIEWS)/conv_tile_fast.lib
 	test -s $@ && touch $@
 
-# die from the tile's size
-$(TOP_BUILD)/outline.mk: $(TOP_TILE_LEF) $(TOP_FLOW)/outline.py
-	python3 $(TOP_FLOW)/outline.py $< > $@
+# die from the tile's size and the spine's width; each notch arm is TOP_ARM_UM
+# wide and the west and south arms twice that, so the hub at the notch corner
+# is a square of twice that side
+TOP_ARM_UM ?= 12
+$(TOP_BUILD)/outline.mk: $(TOP_TILE_LEF) $(TOP_FLOW)/outline.py $(TOP_FLOW)/top.mk
+	python3 $(TOP_FLOW)/outline.py $< $(TOP_ARM_UM) > $@
 
 # layout steps
 $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/santolina_conv.v $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_SETTINGS)
