@@ -128,9 +128,9 @@ while {[llength $loads] > $fanout} {
   set drivers {}
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
     set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-    set name "scan_en_tree_${level}_[llength $drivers]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set name "${level}_[llength $drivers]"
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_$name"]
+    set net [odb::dbNet_create $block "scan_en_$name"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
