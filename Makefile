@@ -6,11 +6,13 @@ include tools/tools.mk
 include flow/conv_tile/tile.mk
 include flow/santolina_conv/top.mk
 include tests/tests.mk
+include tests/layout_checks.mk
+include tests/flat_timing.mk
 include tb/tb.mk
 include model/protocol/model.mk
 
 LEVELS := conv_tile santolina_conv
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
 CHECKS := $(BUILD)/checks
 
@@ -50,6 +52,17 @@ pictures: tile-place top-place
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_WIDTH=480 \
 	  PICTURE_DEF=$(TILE_RESULTS)/3_place.def PICTURE_PNG=doc/pictures/conv_tile_placed.png \
 	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_tile.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES) $(TOP_VIEWS)/conv_tile.lef" PICTURE_WIDTH=480 \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES) $(TOP_TILE_LEF)" PICTURE_WIDTH=480 \
 	  PICTURE_DEF=$(TOP_BUILD)/def/3_6_place_repair_timing.def PICTURE_PNG=doc/pictures/santolina_conv_placed.png \
 	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_top.log 2>&1
+
+# pictures of both routed levels, from the final layouts as they stand
+.PHONY: pictures-routed
+pictures-routed:
+	mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_WIDTH=480 \
+	  PICTURE_DEF=$(TILE_FINAL)/conv_tile.def PICTURE_PNG=doc/pictures/conv_tile_routed.png \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_tile_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_LEFS="$(PICTURE_LEF_FILES) $(TILE_FINAL)/conv_tile.lef" PICTURE_WIDTH=480 \
+	  PICTURE_DEF=$(TOP_BUILD)/final/santolina_conv.def PICTURE_PNG=doc/pictures/santolina_conv_routed.png \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_top_routed.log 2>&1
