@@ -32,24 +32,30 @@ synthesize = mkdir -p $(2) && \
 	SYNTH_MAX_SLVT_SHARE=$(ASAP7_MAX_SLVT_SHARE) \
 	$(SYNTH) $(TOOLS_DIR)/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; rm -f $(2)/$(1).v; exit 1; }
 
-# reference of the RTL for the equivalence check, without the given outputs
-# $(call equivalence_reference,TOP,OUT_FILE,RTL_FILES,REMOVED_OUTPUTS)
+# reference of the RTL for the equivalence check, without the given outputs;
+# black boxes get their ports in OUT_FILE.boxes
+# $(call equivalence_reference,TOP,OUT_FILE,RTL_FILES,REMOVED_OUTPUTS[,BLACKBOXES])
 equivalence_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(ASAP7_SS_LIBS),--lib $(lib)) \
+	$(foreach box,$(5),--blackbox $(box)) \
 	$(foreach port,$(4),--remove-port $(port)) -o $(2) --findings $(2).findings $(abspath $(3))
 
 # equivalence of a netlist with the reference, in the real folder DIR, whose
 # in/ holds ref.v, net.v and the synthesis stages; only exit 0 is a pass.
 # where the reference holds x (reads past the end of an array), an x of the
 # RTL may take any value, as the reference's findings call for.
-# $(call equivalence,DIR,TOP,CLOCKS,CONSTANTS)
+# with BOXES set, both designs read in/ref.v.boxes for the black boxes' ports;
+# RESETS names the resets that both designs are held in for 8 cycles, longer
+# than any reset pipeline of the design, and CLONED
+# lets registers of the netlist sit behind copies of their clock gate.
+# $(call equivalence,DIR,TOP,CLOCKS,CONSTANTS[,BOXES[,RESETS[,CLONED]]])
 define equivalence
 	@cd $$(realpath $(1)) && golden_x=free && \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' in/ref.v.findings; then \
 	  golden_x=dont_care; echo "equivalence: the reference holds x, so golden_x is dont_care"; \
 	fi && { \
 	  echo "input_paths:"; \
-	  echo "  - ['in/ref.v']"; \
-	  echo "  - ['in/net.v']"; \
+	  echo "  - ['in/ref.v'$(if $(5),$(tools_comma) 'in/ref.v.boxes')]"; \
+	  echo "  - ['in/net.v'$(if $(5),$(tools_comma) 'in/ref.v.boxes')]"; \
 	  echo "verilog_design1_top: '$(2)'"; \
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(tools_space),$(tools_comma) ,$(foreach lib,$(ASAP7_SS_LIBS),'$(lib)'))]"; \
@@ -59,6 +65,8 @@ define equivalence
 	  echo "clock: [$(subst $(tools_space),$(tools_comma) ,$(foreach clock,$(3),'$(clock)'))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {$(4)}"; \
+	  $(if $(6),echo "reset: {$(6)}"; echo "reset_cycles: 8";) \
+	  $(if $(7),echo "cloned_gates: allow";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(TOOL_THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
