@@ -87,7 +87,14 @@ $(TOP_VIEWS)/conv_tile.lef: $(TOP_VIEWS)/conv_tile_slow.lib $(TOP_VIEWS)/conv_ti
 # wide and the west and south arms twice that, so the hub at the notch corner
 # is a square of twice that side
 TOP_ARM_UM ?= 12
-$(TOP_BUILD)/outline.mk: $(TOP_TILE_LEF) $(TOP_FLOW)/outline.py $(TOP_FLOW)/top.mk
+
+# the setting's value, rewritten only when it changes
+$(TOP_BUILD)/arm.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(TOP_ARM_UM)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/outline.mk: $(TOP_TILE_LEF) $(TOP_FLOW)/outline.py $(TOP_BUILD)/arm.txt
 	python3 $(TOP_FLOW)/outline.py $< $(TOP_ARM_UM) > $@
 
 # layout steps
@@ -226,3 +233,19 @@ top-scan-check: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/check_scan.tcl
 	SCAN_FIRST_CHAIN=144 SCAN_CLOCKS="clk 16 ring_clk 1" SCAN_MAX_FLOPS=500 \
 	  $(call layout_script,$(TOP_FLOW)/check_scan.tcl) > $(TOP_BUILD)/reports/scan_chains.log 2>&1; \
 	  status=$$?; cat $(TOP_BUILD)/reports/scan_chains.txt; exit $$status
+
+# equivalence of the synthesized top with its RTL, the tiles compared at
+# their pins, in functional mode. the sign-off command's own check proves the
+# routed netlist equal to this one.
+TOP_EQUIV := $(TOP_BUILD)/equivalence
+
+.PHONY: top-equivalence
+top-equivalence: $(TOP_RESULTS)/1_synth.odb
+	@rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/in
+	@$(call equivalence_reference,santolina_conv,$(TOP_EQUIV)/in/ref.v,$(TOP_RTL),scan_out,conv_tile) \
+	  > $(TOP_EQUIV)/reference.log 2>&1 || { tail -20 $(TOP_EQUIV)/reference.log; exit 1; }
+	@DATABASE=$(TOP_RESULTS)/1_synth.odb NETLIST=$(TOP_EQUIV)/in/net.v REMOVED_PORTS=scan_out \
+	  $(call layout_script,flow/common/write_netlist.tcl) > $(TOP_EQUIV)/netlist.log 2>&1 \
+	  || { tail -20 $(TOP_EQUIV)/netlist.log; exit 1; }
+	@cp -r $(TOP_BUILD)/synth/stages $(TOP_EQUIV)/in/stages
+	$(call equivalence,$(TOP_EQUIV),santolina_conv,clk ring_clk,scan_en: 0,boxes,rst_n: 0$(tools_comma) ring_rst_n: 0)
