@@ -26,6 +26,8 @@ help:
 	@echo "make scan-check-tile  a shift through every chain of the placed tile"
 	@echo "make tile-place  the tile through detailed placement"
 	@echo "make top-place   the top through detailed placement"
+	@echo "make views       both levels to GDS with their hand-off views"
+	@echo "make signoff     both levels rebuilt, signed off, and the project's own checks"
 
 lock:
 	signoff lock
@@ -42,6 +44,26 @@ early: tile-early top-synth
 	signoff run signoff/santolina_conv.toml -j $(SIGNOFF_JOBS) --early $(TOP_BUILD)/synth/santolina_conv.v --out $(CHECKS)/santolina_conv.early
 
 test: lock function reset-check tile-place tile-check scan-check-tile tile-equivalence early
+
+# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and SDC, in build/conv_tile/final/ and build/santolina_conv/final/
+.PHONY: views signoff
+views: tile-final tile-views top-final top-views-final
+
+# every level rebuilt to GDS, the full sign-off of each, tile first since the
+# top's run asks for the tile's, then the project's own checks. every step
+# runs and the target fails if any failed.
+OWN_CHECKS := reset-check tile-equivalence top-equivalence top-scan-check scan-check-tile scan-check-top \
+	layout-checks flat-timing
+
+signoff: views
+	@status=0; \
+	signoff run signoff/conv_tile.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/conv_tile || status=1; \
+	signoff run signoff/santolina_conv.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/santolina_conv || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # layout pictures, committed in doc/pictures/
 PICTURE_LEF_FILES := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)

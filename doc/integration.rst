@@ -6,7 +6,7 @@ Santolina-CONV is delivered as one hardened partition, ``santolina_conv``, which
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout into ``build/views/``:
+``make views`` builds the hand-off views of both levels from a clean checkout into ``build/conv_tile/final/`` and ``build/santolina_conv/final/``:
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +33,12 @@ Views
      - SDC for ``func`` and ``shift``
      - SDC for ``func`` and ``shift``
 
-The tile's views are needed only for flat timing of the whole partition, which the integrator can run with the tile netlists and parasitics under the top.
+The tile's views are needed only for flat timing of the whole partition, which the integrator can run with the tile netlists and parasitics under the top (``make flat-timing`` does so).
 
 Outline and pins
 ----------------
 
-The partition is an L: a square with its north-east quarter left out for the accelerator's weight-buffer partition. The database's die is the bounding box, and the notch carries a placement and routing blockage over every layer that the partition uses. Pins lie on the partition's own edges:
+The partition is an L: a square of 386.64 um with its north-east quarter left out for the accelerator's weight-buffer partition, so 149,490.5 um2 of bounding box and 112,117.9 um2 of L. The tile is 82.08 um square. The database's die is the bounding box, and the notch carries a placement blockage and a routing obstruction over every layer that the partition uses. On M3 and M4, the layers of the weight pins on the notch edges, the obstruction stands 0.1 um inside the notch, so that it does not touch the pins. Pins lie on the partition's own edges:
 
 .. list-table::
    :header-rows: 1

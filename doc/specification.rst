@@ -254,6 +254,29 @@ A tile has its inputs on its south edge and its outputs, ring and scan on its ea
 
 The tile outline is the first scan netlist's cell area, times the growth from scan netlist to routing measured on the first layout, divided by 0.58. At the plan's 28,000 cells of about 0.12 um2 and 15% growth that gives 6,660 um2, a tile of about 82 um, and with the review's 24% growth about 93 um. W is then 4 tile sides plus two channels, the west and south arms and the port margin: about 4 x 93 + 2 x 10 + 24 + 14, or 430 um. The figures are replaced by the measured ones at the first synthesis and layout (runs/).
 
+Outline
+~~~~~~~
+
+The outline is derived from the frozen RTL. The tile's first scan netlist has 3,216.1 um2 of cells. The core side is the square root of that area, times the growth to routing, over 0.58, rounded up to whole rows of 0.27 um, and the die adds 1.08 um on each side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core rows
+     - Tile side
+     - Growth to routing
+     - Routed utilization
+   * - 294
+     - 81.54 um
+     - 15.3%
+     - 58.9%
+   * - 296
+     - 82.08 um
+     - 13.1%
+     - 56.9%
+
+Growth rises as the core shrinks, since the denser tile takes more repair buffers, so 294 rows overshoot 58% and 296 rows are the outline that 58% gives. The tile is therefore 82.08 um square (6,737.1 um2). W is 4 x 82.08 + 2 x 10 + 24 + 14 = 386.32 um, rounded up to 386.64 um on the 0.54 um grid, so the bounding box of the L is 149,490.5 um2 and the L itself, without the notch, 112,117.9 um2. Both die areas are goals of the sign-off configurations.
+
 Inside a tile, data flows from the input edge: weight buffers and multipliers, the adder trees, the accumulator banks, then the requantizer and output buffer beside the output edge. Every accumulator, weight-register and slot-sum flop is placed by the slicing script in bit-ordered columns aligned with its adder tree before the rest of the tile is placed.
 
 Budgets
