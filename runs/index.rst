@@ -105,6 +105,105 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 4,807
      - 6,644.5
      - 46,112
+   * - ``tile-pass-3``
+     - 5c4efd5
+     - ``conv_tile``
+     - GDS and views, full sign-off
+     - +3.3
+     - 0
+     - +8.3 (fast)
+     - 0
+     - 0
+     - 3,636.2
+     - 20,788
+   * - ``tile-rows-294``
+     - 5c4efd5 with ``TILE_GROWTH`` = 1.13
+     - ``conv_tile``
+     - GDS and views
+     - +16.8
+     - 0
+     - +5.2 (fast)
+     - 0
+     - 0
+     - 3,708.9
+     - 21,803
+   * - ``top-arm-18``
+     - bd36293 before its region change, arms 18 um
+     - ``santolina_conv``
+     - global route, failed
+     - -0.0 (tree)
+     - 
+     - +9.6 (fast, tree)
+     - 1,926 nets over 1,330 tracks
+     - not run
+     - 
+     - 
+   * - ``top-arm-24``
+     - as ``top-arm-18``, arms 24 um
+     - ``santolina_conv``
+     - global route, failed
+     - -98.8 (tree)
+     - -3,177
+     - +1.5 (fast, tree)
+     - 1,881 nets over 1,328 tracks
+     - not run
+     - 
+     - 
+   * - ``top-soft-channels``
+     - as ``top-arm-18``, arms 12 um, soft blockages in the channels
+     - ``santolina_conv``
+     - clock tree
+     - -1,504.9 (tree, before repair)
+     - -163,491
+     - -75.5 (fast)
+     - not run
+     - not run
+     - 
+     - 
+   * - ``top-hard-channels``
+     - as ``top-soft-channels`` with hard blockages
+     - ``santolina_conv``
+     - detailed placement, failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-strips-18``
+     - bd36293 before the notch gap, arms 18 um
+     - ``santolina_conv``
+     - GDS
+     - +55.0
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 396
+     - 
+     - 
+   * - ``top-strips-12``
+     - as ``top-strips-18``, arms 12 um
+     - ``santolina_conv``
+     - GDS
+     - +93.6
+     - 0
+     - +8.0 (fast)
+     - 0
+     - 396
+     - 
+     - 
+   * - ``top-pass-2``
+     - 5c4efd5
+     - ``santolina_conv``
+     - GDS and views, full sign-off
+     - +93.6
+     - 0
+     - +10.1 (fast)
+     - 0
+     - 0
+     - 5,715.6
+     - 37,074
 
 Records of the runs that decided something:
 
@@ -112,3 +211,7 @@ Records of the runs that decided something:
 - ``trial-place``: :doc:`trial_place`
 - ``tile-pass-1`` and ``tile-pass-2``: :doc:`conv_tile_first_pass`
 - ``top-pass-1``: :doc:`santolina_conv_first_pass`
+- ``tile-pass-3`` and ``tile-rows-294``: :doc:`conv_tile_scan_enable`
+- ``top-arm-18`` to ``top-pass-2``: :doc:`santolina_conv_second_pass`
+
+Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
