@@ -46,9 +46,13 @@ early: tile-early top-synth
 test: lock function reset-check tile-place tile-check scan-check-tile tile-equivalence early
 
 # hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
-# SPEF and SDC, in build/conv_tile/final/ and build/santolina_conv/final/
+# SPEF and SDC, in build/conv_tile/final/ and build/santolina_conv/final/.
+# the top is made by a second make, which finds the routed tile's views when
+# it reads the make files
 .PHONY: views signoff
-views: tile-final tile-views top-final top-views-final
+views:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory top-final top-views-final
 
 # every level rebuilt to GDS, the full sign-off of each, tile first since the
 # top's run asks for the tile's, then the project's own checks. every step
