@@ -61,8 +61,9 @@ if {$block_lib ne ""} {
   write_sdc $sdc
 }
 
-# flat design, the blocks as modules from their netlists
-foreach netlist [lrange $netlists 1 end] {
+# flat design, the blocks as modules from their netlists. the top's netlist
+# is read again, since a timer may drop a netlist once it is linked
+foreach netlist $netlists {
   read_verilog $netlist
 }
 link_design $top

@@ -28,6 +28,12 @@ FLAT_NETLISTS = $(FLAT_TOP_NETLIST) $(if $(FLAT_INSTANCES),$(FLAT_BLOCK_DIR)/$(F
 flat_parts = $(foreach instance,$(FLAT_INSTANCES),$(instance) $(FLAT_BLOCK_DIR)/$(FLAT_BLOCK)_$(1).spef)
 flat_block_lib = $(if $(FLAT_INSTANCES),$(FLAT_BLOCK_DIR)/$(FLAT_BLOCK)_$(1).lib)
 
+# the timer is OpenSTA, the sign-off command's own. the place-and-route
+# tool's timer takes the inputs of a full adder as switching together in the
+# flat design but not in the tile alone, so one path inside the tiles read
+# +38.0 ps alone and -6.3 ps flat, from the same netlist and parasitics.
+FLAT_TIMER := sta -exit -no_init -no_splash
+
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
 .PHONY: flat-timing $(FLAT_RUNS)
@@ -40,7 +46,7 @@ flat-timing-$(1)-$(2):
 	@FLAT_TOP=$(FLAT_TOP) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" \
 	FLAT_SPEF=$(call flat_top_spef,$(2)) FLAT_PARTS="$(call flat_parts,$(2))" FLAT_BLOCK_LIB=$(call flat_block_lib,$(2)) \
 	FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_TOP)_$(1).sdc FLAT_REPORTS=$(FLAT_BUILD)/$(1)_$(2) \
-	  $(call layout_script,scripts/flat_timing.tcl) > $(FLAT_BUILD)/$(1)_$(2)/flat_timing.log 2>&1 \
+	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(1)_$(2)/flat_timing.log 2>&1 \
 	  || { grep -h 'FLAT TIMING FAILED' $(FLAT_BUILD)/$(1)_$(2)/flat_timing.log || tail -5 $(FLAT_BUILD)/$(1)_$(2)/flat_timing.log; \
 	       echo "flat timing $(1) $(2): FAIL"; exit 1; }
 	@echo "flat timing $(1) $(2): pass"
