@@ -32,3 +32,20 @@ Outline
 -------
 
 The outline was sized with 15% growth from the scan netlist to routing. Routed at 296 rows (82.08 um), the tile measured 3,636.2 um2 of cells, 13.1% more than the scan netlist's 3,216.1 um2, and 56.9% of its core. A rebuild with the measured 13.1% gave 294 rows (81.54 um, ``tile-rows-294``): it routed at setup +16.8 ps and hold +5.2 ps, but its cells grew by 15.3% and filled 58.9% of the core, over the 58% target. A hold margin of 15 ps on that outline left setup at -17.8 ps. The outline therefore stays at 296 rows, which the specification derives under Outline.
+
+Sign-off
+--------
+
+``signoff run signoff/conv_tile.toml -j 6 --record`` on the layout of commit 5c4efd5 (16 minutes), some lines of its report::
+
+    PASS  electrical   13 of 13 items passed, 71 s
+    PASS  slack        30 of 30 items passed, 71 s
+    PASS  drc          3 of 3 items passed, 797 s
+    PASS  ir           2 of 2 items passed, 811 s
+    PASS  rtl          6 of 6 items passed, 931 s
+    PASS  mutants      2 of 2 items passed, 989 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS conv_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The static drop is 0.23% on VDD and 0.27% on VSS (1.9 mV, at ``clkbuf_leaf_3_clk``) against 1%, and the drc deck ran on 36 of the die's 81 windows, as the command chooses them.

@@ -215,3 +215,5 @@ Records of the runs that decided something:
 - ``top-arm-18`` to ``top-pass-2``: :doc:`santolina_conv_second_pass`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
+
+``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs ``tile-pass-3`` and ``top-pass-2``; a later run's record check compares its main figures with it.

@@ -94,4 +94,47 @@ Results
      - 
      - 18.7%
 
-Flat timing of the hierarchy (``make flat-timing``) reads setup -6.3 ps at the slow corner in functional mode, on a path inside ``u_tile_9`` (requantizer, ``quotient_8[0]`` to ``offset_sum_9[45]``) that has +38.0 ps in the tile alone. In the flat design the place-and-route tool's timer takes the inputs of each full adder as switching together, which adds 8 to 9 ps to each adder; without that model the path reads +8.5 ps. The miss stays listed in signoff/pending. Hold reads the same flat as in the tile alone.
+Flat timing of the hierarchy (``make flat-timing``) first read setup -6.3 ps at the slow corner in functional mode, on a path inside ``u_tile_9`` (requantizer, ``quotient_8[0]`` to ``offset_sum_9[45]``) that has +38.0 ps in the tile alone. The place-and-route tool's timer, in which the check first ran, takes the inputs of each full adder as switching together in the flat design but not in the tile alone, which adds 8 to 9 ps to each adder; without that model the path reads +8.5 ps. The check now runs in OpenSTA, the sign-off command's timer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - ``func``
+     - SS
+     - +8.6
+     - +22.3
+   * - ``func``
+     - FF
+     - +259.9
+     - +8.3
+   * - ``shift``
+     - SS
+     - +5,079.7
+     - +24.3
+   * - ``shift``
+     - FF
+     - +5,390.2
+     - +10.2
+
+Every loaded driver carries parasitics (964 outputs that drive nothing are counted apart). The check was seen to fail with the clock at 900 ps (setup -34.4 ps) and with one tile's parasitics left out (22,961 unannotated drivers). Hold inside the tiles reads the same flat as in the tile alone.
+
+Sign-off
+--------
+
+``signoff run signoff/santolina_conv.toml -j 8 --record`` on this layout, after the tile's own run had passed (41 minutes; the drc deck ended last, at 35), some lines of its report::
+
+    PASS  electrical   13 of 13 items passed, 181 s
+    PASS  slack        42 of 42 items passed, 186 s
+    PASS  lvs          7 of 7 items passed, 447 s
+    PASS  rtl          7 of 7 items passed, 558 s
+    PASS  ir           2 of 2 items passed, 611 s
+    PASS  drc          3 of 3 items passed, 2126 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS santolina_conv: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +99.7 ps (``u_spine_group1`` to ``u_verdict.pair_q[3][29]``) and hold +9.0 ps. The static drop is 1.32% on VDD (9.27 mV, at ``u_tile_3``) and 1.27% on VSS against 2%; the first pass's 2.26% had its peak at repair buffers in a channel mouth, which this layout no longer holds. The 790 port registers on ``clk`` lie within 12.4 ps of the mean clock arrival, against 47.2 ps.

@@ -1,0 +1,39 @@
+name,figure,value
+conv_tile,bench_block_cycles,1386
+conv_tile,bench_block_cycles_k8,154
+conv_tile,bench_depth,576
+conv_tile,bench_slots,18
+conv_tile,bench_verdict_cycles,26
+conv_tile,cell_area_um2,3636.18
+conv_tile,core_area_um2,6387.21
+conv_tile,die_area_um2,6737.13
+conv_tile,excepted_endpoints,572
+conv_tile,exceptions,12
+conv_tile,hold_slack_ns,0.00514
+conv_tile,max_delays_ns,10.943
+conv_tile,period_ns,0.943
+conv_tile,power_mw,4.49584
+conv_tile,setup_slack_ns,0.014079
+conv_tile,synth_cells,16358
+conv_tile,timed_endpoints,20810
+conv_tile,wire_length_um,110812
+santolina_conv,bench_block_cycles,1386
+santolina_conv,bench_block_cycles_k8,154
+santolina_conv,bench_depth,576
+santolina_conv,bench_slots,18
+santolina_conv,bench_verdict_cycles,26
+santolina_conv,block_cycles_over_bound,-9
+santolina_conv,cell_area_um2,5717.11
+santolina_conv,core_area_um2,148657
+santolina_conv,die_area_um2,149490
+santolina_conv,excepted_endpoints,590
+santolina_conv,exceptions,18
+santolina_conv,hold_slack_ns,0.00896
+santolina_conv,max_delays_ns,10.943
+santolina_conv,period_ns,0.943
+santolina_conv,power_mw,67.5355
+santolina_conv,setup_slack_ns,0.099702
+santolina_conv,synth_cells,18946
+santolina_conv,timed_endpoints,41443
+santolina_conv,verdict_cycles_over_bound,-1
+santolina_conv,wire_length_um,783091
