@@ -204,6 +204,17 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - 5,715.6
      - 37,074
+   * - ``clean-signoff``
+     - 314fc3b, ``make signoff`` from a clean checkout
+     - both
+     - GDS and views, full sign-off of both levels, every own check
+     - +14.1 tile, +99.7 top (sign-off)
+     - 0
+     - +5.1 tile, +9.0 top (sign-off)
+     - 0
+     - 0
+     - as ``tile-pass-3`` and ``top-pass-2``
+     - 
 
 Records of the runs that decided something:
 
@@ -213,6 +224,7 @@ Records of the runs that decided something:
 - ``top-pass-1``: :doc:`santolina_conv_first_pass`
 - ``tile-pass-3`` and ``tile-rows-294``: :doc:`conv_tile_scan_enable`
 - ``top-arm-18`` to ``top-pass-2``: :doc:`santolina_conv_second_pass`
+- ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
