@@ -40,3 +40,9 @@ top_supply_layer = "M5"
 # 1% of the 3% static drop per rail; the top takes the other 2%
 [limits]
 ir_drop_pct = 1.0
+
+# outline of the frozen RTL: 296 rows, 82.08 um square, the smallest even-row
+# tile whose routed utilization stays within 58%
+[[goal]]
+figure = "die_area_um2"
+max = 6737.2

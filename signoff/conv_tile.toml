@@ -73,8 +73,3 @@ reason = "injection entry and bit, whose writes the ring node drops while armed;
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer to bypass and the top gates the scan outputs, so test_mode is an interface port that the tile does not read"
-
-# the outline of the frozen RTL (specification, Outline)
-[[goal]]
-figure = "die_area_um2"
-max = 6737.2

@@ -111,3 +111,9 @@ max = 0
 figure = "verdict_cycles_over_bound"
 value = "bench_verdict_cycles - (bench_slots + 9)"
 max = 0
+
+# outline of the frozen RTL: the bounding box of the L, 386.64 um square,
+# four 82.08 um tiles a side with their channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 149490.5

@@ -77,8 +77,3 @@ reason = "scan data reaches the tiles' chains only while scan_en is high, so it 
 [[retimed]]
 registers = ["issue_*", "dist_*", "u_dist_group*", "u_checksum_lane.valid_q*", "u_checksum_lane.*.load"]
 reason = "synthesis keeps these registers under the module that holds them (u_sequencer.issue_*, u_dist_group*.acc and the rest, u_checksum_lane.valid_q), while the reader of this check names each after the wire that its output drives a level up (issue_*, dist_*, the load pins of the lane's gated registers), so 61 registers on each side found no partner and the 2,599 registers that they enable could not be compared; make top-equivalence proves the synthesized top equal to its RTL, and the equiv check the routed netlist equal to the synthesized one"
-
-# the outline of the frozen RTL (specification, Outline)
-[[goal]]
-figure = "die_area_um2"
-max = 149490.5
