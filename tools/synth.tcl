@@ -15,7 +15,12 @@ set_thread_count $::env(SYNTH_THREADS)
 # sign-off's reset and equivalence checks pair registers by name and value,
 # so every register keeps its name and polarity, constant ones included
 set_design_rules -same_polarity
-set_register_policy keep
+# a register listed by the level takes the name of the wire that carries it
+if {$::env(SYNTH_REGISTER_NAMES) ne ""} {
+  set_register_policy -also $::env(SYNTH_REGISTER_NAMES) keep
+} else {
+  set_register_policy keep
+}
 set_keep_registers
 
 # sources

@@ -22,12 +22,13 @@ tools_empty :=
 tools_space := $(tools_empty) $(tools_empty)
 tools_comma := ,
 
-# synthesis of one level
-# $(call synthesize,TOP,OUT_DIR,RTL_FILES,SDC,BLACKBOXES,DONT_USE)
+# synthesis of one level; REGISTER_NAMES lists wires whose names the
+# registers that they carry take
+# $(call synthesize,TOP,OUT_DIR,RTL_FILES,SDC,BLACKBOXES,DONT_USE[,REGISTER_NAMES])
 synthesize = mkdir -p $(2) && \
 	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(2)) SYNTH_FILES="$(abspath $(3))" \
 	SYNTH_SDC=$(abspath $(4)) SYNTH_SDC_DIR=/opt/signoff SYNTH_BLACKBOXES="$(5)" \
-	SYNTH_DONT_USE="$(6)" SYNTH_LIBS="$(ASAP7_SS_LIBS)" \
+	SYNTH_DONT_USE="$(6)" SYNTH_REGISTER_NAMES="$(if $(7),$(abspath $(7)))" SYNTH_LIBS="$(ASAP7_SS_LIBS)" \
 	SYNTH_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)" SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_MAX_SLVT_SHARE=$(ASAP7_MAX_SLVT_SHARE) \
 	$(SYNTH) $(TOOLS_DIR)/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; rm -f $(2)/$(1).v; exit 1; }
