@@ -73,7 +73,3 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_tile_*.scan_in"]
 reason = "scan data reaches the tiles' chains only while scan_en is high, so it is static in functional use"
-
-[[retimed]]
-registers = ["issue_*", "dist_*", "u_dist_group*", "u_checksum_lane.valid_q*", "u_checksum_lane.*.load"]
-reason = "synthesis keeps these registers under the module that holds them (u_sequencer.issue_*, u_dist_group*.acc and the rest, u_checksum_lane.valid_q), while the reader of this check names each after the wire that its output drives a level up (issue_*, dist_*, the load pins of the lane's gated registers), so 61 registers on each side found no partner and the 2,599 registers that they enable could not be compared; make top-equivalence proves the synthesized top equal to its RTL, and the equiv check the routed netlist equal to the synthesized one"

@@ -64,8 +64,10 @@ top-place: $(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/def/$(stage).def) $(TOP_BU
 top-early: $(TOP_BUILD)/early/santolina_conv.def
 
 # synthesis, the tile a black box
-$(TOP_BUILD)/synth/santolina_conv.v: $(TOP_RTL) $(TOP_SDC)
-	$(call synthesize,santolina_conv,$(TOP_BUILD)/synth,$(TOP_RTL),$(TOP_SDC),conv_tile,$(ASAP7_DONT_USE))
+TOP_REGISTER_NAMES := $(TOP_FLOW)/register_names.txt
+
+$(TOP_BUILD)/synth/santolina_conv.v: $(TOP_RTL) $(TOP_SDC) $(TOP_REGISTER_NAMES)
+	$(call synthesize,santolina_conv,$(TOP_BUILD)/synth,$(TOP_RTL),$(TOP_SDC),conv_tile,$(ASAP7_DONT_USE),$(TOP_REGISTER_NAMES))
 
 # tile views, one corner a session
 $(TOP_VIEWS)/conv_tile.sdc: $(TILE_SDC)
