@@ -10,7 +10,7 @@ ASAP7_VTS := RVT LVT SLVT
 ASAP7_MAX_SLVT_SHARE := 0.25
 asap7_tag = $(patsubst %VT,%,$(1))
 
-# libraries of a flavour at a corner: SS (0.63 V, 100 C), TT (0.7 V, 0 C) or FF (0.77 V, 25 C)
+# libraries of a flavour at a corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C) or FF (0.77 V, 0 C)
 asap7_libs = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
              $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
              $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
