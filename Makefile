@@ -77,18 +77,30 @@ pictures: tile-place top-place
 	mkdir -p doc/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_WIDTH=480 \
 	  PICTURE_DEF=$(TILE_RESULTS)/3_place.def PICTURE_PNG=doc/pictures/conv_tile_placed.png \
-	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_tile.log 2>&1
+	  openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/common/picture.tcl > $(BUILD)/pictures_tile.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES) $(TOP_TILE_LEF)" PICTURE_WIDTH=480 \
 	  PICTURE_DEF=$(TOP_BUILD)/def/3_6_place_repair_timing.def PICTURE_PNG=doc/pictures/santolina_conv_placed.png \
-	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_top.log 2>&1
+	  openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/common/picture.tcl > $(BUILD)/pictures_top.log 2>&1
 
 # pictures of both routed levels, from the final layouts as they stand
 .PHONY: pictures-routed
-pictures-routed:
+pictures-routed: picture-floorplan
 	mkdir -p doc/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_WIDTH=480 \
 	  PICTURE_DEF=$(TILE_FINAL)/conv_tile.def PICTURE_PNG=doc/pictures/conv_tile_routed.png \
-	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_tile_routed.log 2>&1
+	  openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/common/picture.tcl > $(BUILD)/pictures_tile_routed.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_LEFS="$(PICTURE_LEF_FILES) $(TILE_FINAL)/conv_tile.lef" PICTURE_WIDTH=480 \
 	  PICTURE_DEF=$(TOP_BUILD)/final/santolina_conv.def PICTURE_PNG=doc/pictures/santolina_conv_routed.png \
-	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/pictures_top_routed.log 2>&1
+	  openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/common/picture.tcl > $(BUILD)/pictures_top_routed.log 2>&1
+
+# floorplan of the routed top for the README: tiles, spine cells, notch and pins
+TOP_FLOORPLAN_DEF := $(TOP_BUILD)/final/santolina_conv.def
+
+.PHONY: picture-floorplan
+picture-floorplan:
+	test -s $(TOP_FLOORPLAN_DEF) || { echo "no routed top in $(TOP_FLOORPLAN_DEF): make views first"; exit 1; }
+	mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES) $(TILE_FINAL)/conv_tile.lef" PICTURE_WIDTH=560 \
+	  PICTURE_DEF=$(TOP_FLOORPLAN_DEF) PICTURE_PNG=doc/pictures/santolina_conv_floorplan.png \
+	  openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/common/picture_floorplan.tcl \
+	  > $(BUILD)/picture_floorplan.log 2>&1 || { tail -20 $(BUILD)/picture_floorplan.log; exit 1; }
