@@ -86,6 +86,10 @@ layout_script = $(PNR) -exit -no_init -no_splash -threads $(TOOL_THREADS) $(1)
 # $(call layout_cts_args,MAX_SKEW,SLEW_AIM)
 layout_cts_args = -sink_clustering_enable -repair_clock_nets -max_skew $(1) -max_slew $(2)
 
+# timer settings of the place-and-route tool for a flow stage, sourced before
+# the stage reads the libraries, in place of the platform's own script
+layout_timer = PLATFORM_TCL=$(TOOLS_DIR)/timer.tcl
+
 # one step of the OpenROAD flow scripts, on the place-and-route tool
 # $(call layout_step,CONFIG,TARGETS,VARIABLES)
 layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
