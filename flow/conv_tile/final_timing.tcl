@@ -5,6 +5,20 @@ source [file join [file dirname [info script]] corners.tcl]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# the stage constraints keep the port reference register chosen after the
+# tree on estimated wires, which routing moved up to 11 ps off the mean
+# arrival. the constraints are read again on the extracted wires, as sign-off
+# reads them, and the wires once more, since a load set after an arrival is
+# timed wrongly until then.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+report_metrics 6 "finish"
 report_corners 6_final
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3

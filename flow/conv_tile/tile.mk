@@ -51,12 +51,12 @@ $(TILE_STAMPS)/final_report.sum: $(TILE_RESULTS)/6_1_fill.odb
 $(TILE_STAMPS)/gds.sum: $(TILE_RESULTS)/6_final.odb
 
 # runs one stage of the flow, logs it and writes the stage's DEF beside its database
-# $(call tile_layout_stage,NAME,TARGETS,DATABASE)
+# $(call tile_layout_stage,NAME,TARGETS,DATABASE[,SETTINGS])
 define tile_layout_stage
 	@mkdir -p $(TILE_LOGS)
 	@echo "tile: $(1)"
 	@start=$$(date +%s); \
-	$(call layout_step,$(TILE_CONFIG),$(2),$(TILE_LAYOUT_SETTINGS)) > $(TILE_LOGS)/$(1).log 2>&1 \
+	$(call layout_step,$(TILE_CONFIG),$(2),$(TILE_LAYOUT_SETTINGS) $(4)) > $(TILE_LOGS)/$(1).log 2>&1 \
 	  || { tail -40 $(TILE_LOGS)/$(1).log; rm -f $(TILE_RESULTS)/$(3).odb; exit 1; }; \
 	DATABASE=$(TILE_RESULTS)/$(3).odb DEF=$(TILE_RESULTS)/$(3).def \
 	  $(call layout_script,flow/common/write_def.tcl) >> $(TILE_LOGS)/$(1).log 2>&1 \
@@ -150,12 +150,13 @@ TILE_fill_INPUTS = $(TILE_RESULTS)/5_2_route.odb $(TILE_COMMON_INPUTS)
 $(TILE_RESULTS)/6_1_fill.odb: $(TILE_STAMPS)/fill.sum
 	$(call tile_layout_stage,fill,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc,6_1_fill)
 
-# final database, netlist, extraction and timing at each corner
+# final database, netlist, extraction and timing at each corner, with the
+# timer set as sign-off's for gates that take one net on two inputs
 TILE_final_report_INPUTS = $(TILE_RESULTS)/6_1_fill.odb $(TILE_COMMON_INPUTS) \
-	flow/conv_tile/final_timing.tcl flow/conv_tile/corners.tcl
+	flow/conv_tile/final_timing.tcl flow/conv_tile/corners.tcl tools/timer.tcl
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final_report.sum
-	$(call tile_layout_stage,final_report,do-6_report,6_final)
+	$(call tile_layout_stage,final_report,do-6_report,6_final,$(layout_timer))
 
 $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.odb
 
