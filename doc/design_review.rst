@@ -98,3 +98,43 @@ Second review
      - medium
      - ``replay_valid`` rises straight from the reject register; ready stays low after the handshake until the flush is over.
      - ``checksum`` (``FIGURE verdict_cycles``); the pipeline protocol model
+
+Review of the signed-off design
+-------------------------------
+
+The design was reviewed once more after both levels had passed sign-off, against the README, the run records, the sign-off configurations, the constraints, the flow and these documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top's sign-off configuration listed 61 registers as retimed although no step moves a register. With that entry the next states of the 2,599 registers that they enable rested on 64 random runs instead of a proof, and the configuration stated a retiming that did not happen. Synthesis named the sequencer's one-bit issue registers after the module that holds them, while the rtl check reads the RTL flat and names them after the top's wires that they drive.
+     - medium
+     - Synthesis names these eight registers after those wires, and the entry is removed. The rest of the netlist is unchanged.
+     - the rtl check of the top without the entry (runs/, closure records)
+   * - D2
+     - The tile closed at +14.1 ps setup at sign-off and at +3.3 ps in the flow's final report, and the flow's figure moved by 15 to 20 ps between otherwise equal layouts, so an ECO judged by the flow could not be trusted to hold at sign-off.
+     - medium
+     - The final report reads the constraints again on the extracted wires, so the port delays count from the register that sign-off takes, and times gates with two inputs on one net as sign-off does. It now reads +8.5 ps on the same layout. The extractors still differ by about 12% of wire capacitance, which is kept as an offset: sign-off slack is at least the flow's less 0.3 ps on input paths and plus 1.4 ps on register paths. No trial layout raised sign-off's margin beyond the spread between layouts, so the layout is unchanged.
+     - run record *Tile timing against sign-off*
+   * - D3
+     - An ``APPLY`` frame sent without waiting for ``APPLY_STATUS`` bit 0 can reach a tile while the tile's previous lock handshake is ending. The interface told the host to avoid this and gave no outcome. Worked through the RTL, a frame that passes a tile in the two or three ring cycles after it unlocked locks it again once the handshake ends, but a frame that passes tiles still locked and reaches the top's node after the previous apply has ended leaves those tiles unlocked, and the new apply stays pending until another ``APPLY`` frame locks them.
+     - medium
+     - The interface gives all three outcomes, how the host can tell the last from ``STATUS`` bit 0, and how it ends. The RTL is frozen, so the last case stays a property of the design.
+     - ``layer`` (eight blind second applies at 3 to 10 idle cycles, which cross the window of tile 0); the mutant "relock condition forced true" is caught by it
+   * - D4
+     - The requirements estimate about 350,000 placed cells, and the design places 286,530 with ``SLOTS`` at the top of its range and no function left out. Without a stated figure, the estimate reads as a miss.
+     - low
+     - The specification gives 286,530 as the corrected planned size beside the estimate (section Size). Nothing is padded or cut.
+     - the cell counts of the recorded sign-off run
+   * - D5
+     - The tile's injection register flips only the requantizer's product, which the product's residue check always catches first. Nothing at the ports, on the ring or in the field can make the shift-and-rounding residue check fail alone, so that check can never be exercised, and the mutant that disables it survives.
+     - medium
+     - None in this release: the RTL is frozen, and the change belongs to a functional revision after release 1.0. It is listed as a weakness of the design in the README.
+     - none; the mutant "shift and rounding residue check disabled" survives and is listed in the testbench's cases

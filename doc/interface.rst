@@ -327,6 +327,14 @@ As the ``APPLY`` frame passes each tile, the tile locks its staged registers. A 
 
 In every case the tiles unlock. Bit 0 falls once the outcome is set. An apply therefore never lands between a block and its replay.
 
+Every tile unlocks in the ring cycle in which bit 0 falls or in the next one, and its lock handshake with the core ends two or three ring cycles after that. A host that reads bit 0 low before it writes ``APPLY`` again sends a frame that reaches tile 0 later still. A frame sent sooner meets the ending apply in one of three ways, according to where it is when bit 0 falls and the tiles unlock:
+
+- The frame reaches the top's node while bit 0 is still high, and is refused.
+- The frame passes each tile after that tile has unlocked. A tile whose handshake has not yet ended when the frame passes locks again as soon as it has, and drops staged writes from the frame on (``STATUS`` bit 0 reads 1). The new command goes on like any other.
+- The frame passes one or more tiles while they are still locked, and reaches the top's node after bit 0 has fallen. These tiles stay unlocked and take staged writes, and the new command stays pending until they are locked. They are tiles 0 to j, because the frame passes tile 0 first. Another ``APPLY`` frame locks them and is refused, and the command then goes on and copies the staged values as they are at its take. Block B is held meanwhile, unless the command is late.
+
+A host that writes ``APPLY`` without reading bit 0 first can tell the last case from ``STATUS`` bit 0, which reads 0 in some tile while ``APPLY_STATUS`` bit 0 reads 1.
+
 After a core reset there are no active parameters. The engine holds ``act_ready`` and ``wgt_ready`` low until an apply naming block 0 has been taken, so the host writes an apply for block 0 after each core reset. A ring reset alone clears the staged registers, the counters and any pending apply (whose outcome is then lost), and leaves the active parameters in the core unchanged.
 
 Injection
@@ -373,8 +381,12 @@ Requests that meet
      - Outcome
    * - ring write to a staged register while its tile is locked
      - dropped, ``STATUS`` bit 1 set
-   * - ``APPLY`` written while an apply is pending
-     - refused, ``APPLY_STATUS`` bit 4 set, the pending one goes on; tiles that had already unlocked lock again and stay locked until the next apply that is not refused has ended, so the host waits for ``APPLY_STATUS`` bit 0 to fall before writing ``APPLY`` again
+   * - ``APPLY`` frame that reaches the top's node while an apply is pending
+     - refused, ``APPLY_STATUS`` bit 4 set, the pending one goes on; a tile that had unlocked locks again and stays locked until the pending one has ended
+   * - ``APPLY`` frame that passes a tile in the two or three ring cycles after the tile unlocked from the previous apply
+     - the tile locks again when its handshake has ended, and drops staged writes from the frame on; the new apply goes on like any other
+   * - ``APPLY`` frame that passes a tile still locked for the previous apply, and reaches the top's node after that apply has ended
+     - the tile stays unlocked and takes staged writes; the new apply stays pending until another ``APPLY`` frame, which is refused, locks the tile
    * - apply naming a block that has started, or that is only replayed
      - late, nothing changes
    * - ring reset while an apply is pending

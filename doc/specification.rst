@@ -214,7 +214,7 @@ Parameters and the apply command are described in the interface document. On the
 - A late or cancelled command still sends an apply operation without take once every tile shows ``res_staged``, so that the tiles unlock.
 - After a core reset the engine is not configured, and both input streams stay stopped until an apply for block 0 is taken. A request that is already present when the core comes out of reset is cancelled.
 
-Each tile qualifies its copy with its own synchronized lock level, which the ``APPLY`` frame sets as it passes. Since that frame passes every tile before the top's node decodes it, every tile's lock is set at least one ring cycle before the top's request.
+Each tile qualifies its copy with its own synchronized lock level, which the ``APPLY`` frame sets as it passes. Since that frame passes every tile before the top's node decodes it, every tile's lock is set at least one ring cycle before the top's request, unless the frame passed a tile while that tile was still locked for the previous apply. Such a tile stays unlocked, and the new command waits for it until another ``APPLY`` frame locks it (interface document, Parameters).
 
 Error events cross from the core to the ring as a request that the ring side acknowledges (four-phase). The core counts events still waiting. The ring side counts a rising edge of its synchronized request, and its edge detector follows the synchronizer during a ring reset, so a reset of either domain alone adds no count.
 
@@ -275,7 +275,12 @@ The outline is derived from the frozen RTL. The tile's first scan netlist has 3,
      - 13.1%
      - 56.9%
 
-Growth rises as the core shrinks, since the denser tile takes more repair buffers, so 294 rows overshoot 58% and 296 rows are the outline that 58% gives. The tile is therefore 82.08 um square (6,737.1 um2). W is 4 x 82.08 + 2 x 10 + 24 + 14 = 386.32 um, rounded up to 386.64 um on the 0.54 um grid, so the bounding box of the L is 149,490.5 um2 and the L itself, without the notch, 112,117.9 um2. Both die areas are goals of the sign-off configurations.
+Growth rises as the core shrinks, since the denser tile takes more repair buffers, so 294 rows overshoot 58% and 296 rows are the outline that 58% gives. The tile is therefore 82.08 um square (6,737.1 um2). W is 4 x 82.08 + 2 x 10 + 24 + 14 = 386.32 um, rounded up to 386.64 um on the 0.54 um grid, so the bounding box of the L is 149,490.5 um2 and the L itself, without the notch, 112,117.9 um2. Both die areas are goals of the locked limits.
+
+Size
+~~~~
+
+The requirements estimate about 350,000 placed cells. The design places 12 x 20,788 + 37,074 = 286,530 cells (tile and top of the recorded sign-off run), with ``SLOTS`` at 18, the top of its range, and every function of the requirements in place. This total is the corrected planned size. The shortfall is in the tile: synthesis gives it about 12,000 cells fewer than the plan's 28,000 at every slot count of the range, and one slot moves only about 170 cells (run record Slot count). Placement, the tree and repair then bring it to 20,788. The design is neither padded nor cut to meet the estimate.
 
 Inside a tile, data flows from the input edge: weight buffers and multipliers, the adder trees, the accumulator banks, then the requantizer and output buffer beside the output edge. Every accumulator, weight-register and slot-sum flop is placed by the slicing script in bit-ordered columns aligned with its adder tree before the rest of the tile is placed.
 

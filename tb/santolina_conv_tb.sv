@@ -532,6 +532,7 @@ module santolina_conv_tb;
   ring_reply_t ring_result[$];
   int          ring_requests = 0;
   int          ring_completed = 0;
+  int          ring_request_gaps[$];
 
   task automatic ring_exchange(input ring_frame_t frames[$], input bit back_to_back, input bit done,
                                output ring_reply_t replies[$]);
@@ -547,6 +548,7 @@ module santolina_conv_tb;
   // sends the frames, waits for all of them to come back, checks the latency and the replies
   initial begin
     longint deadline;
+    int idle_cycles;
     forever begin
       wait (ring_requests != ring_completed);
       ring_result.delete();
@@ -556,13 +558,20 @@ module santolina_conv_tb;
       end
       while (ring_tx.size() != 0) @(posedge ring_clk);
       ring_sent_edge.delete();
+      idle_cycles = 0;
       foreach (ring_request[i]) begin
         ring_tx.push_back('{1'b1, ring_request[i].command, 1'b1});
         ring_tx.push_back('{1'b1, ring_request[i].address, 1'b0});
         ring_tx.push_back('{1'b1, ring_request[i].data, 1'b0});
-        if (!ring_request_back_to_back || i == ring_request.size() - 1) ring_tx.push_back('{1'b0, 8'h00, 1'b0});
+        if (i < ring_request_gaps.size()) begin
+          repeat (ring_request_gaps[i]) ring_tx.push_back('{1'b0, 8'h00, 1'b0});
+          idle_cycles += ring_request_gaps[i];
+        end else if (!ring_request_back_to_back || i == ring_request.size() - 1) begin
+          ring_tx.push_back('{1'b0, 8'h00, 1'b0});
+        end
       end
-      deadline = ring_edge + 4 * ring_request.size() + RING_LATENCY + 40;
+      ring_request_gaps.delete();
+      deadline = ring_edge + 4 * ring_request.size() + idle_cycles + RING_LATENCY + 40;
       while (ring_rx.size() < ring_request.size() && ring_edge < deadline) @(posedge ring_clk);
       repeat (2) @(posedge ring_clk);
       if (ring_rx.size() < ring_request.size())
@@ -628,6 +637,17 @@ module santolina_conv_tb;
     frames.push_back(ring_frame(1, node, address, 0));
     ring_reads(frames, values);
     value = values[0];
+  endtask
+
+  // frames sent with the given number of idle cycles after each, the last
+  // followed by at least one
+  task automatic ring_sequence(input ring_frame_t frames[$], input int gaps[$], output int values[$]);
+    ring_reply_t replies[$];
+    wait (ring_completed == ring_requests);
+    ring_request_gaps = gaps;
+    ring_exchange(frames, 0, 1, replies);
+    values.delete();
+    foreach (frames[i]) values.push_back(replies.size() == frames.size() ? int'(replies[i].frame.data) : -1);
   endtask
 
   task automatic expect_register(string what, int node, int address, int expected);
@@ -1064,6 +1084,95 @@ module santolina_conv_tb;
     foreach (values[t]) expect_value($sformatf("%s: tile %0d STATUS after clearing", when, t), values[t], 8'h01);
   endtask
 
+  // second apply written blind behind a first one, swept in ring cycles
+  int window_rounds = 0;
+  int early_rounds = 0;
+  int after_rounds = 0;
+
+  task automatic apply_behind_apply(int gap);
+    layer_setting layer;
+    ring_frame_t frames[$];
+    int gaps[$];
+    int values[$];
+    int next;
+    int missed;
+    bit locked_before;
+    string state;
+    string what;
+    what = $sformatf("APPLY %0d idle cycles behind an ending apply", gap);
+    next = blocks.size();
+    layer = current_layer.copy();
+    layer.depth = current_layer.depth == 8 ? 16 : 8;
+    layer.vary_channels(3, 0);
+    stage_layer(layer);
+    ring_write(TOP_NODE, TOP_REG_APPLY_LO, (next + 1) & 8'hff);
+    ring_write(TOP_NODE, TOP_REG_APPLY_HI, (((next + 1) >> 8) + 128) & 8'hff);
+
+    // the first apply names a block 32768 ahead, so it ends late and only
+    // unlocks. Every tile unlocks in the same ring cycle, and the read of tile
+    // 2 passes it one cycle before the second APPLY passes tile 0, so the read
+    // shows whether tile 0 was still locked one cycle before the frame.
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+    gaps.push_back(0);
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY_HI, (next + 1) >> 8));
+    gaps.push_back(gap);
+    frames.push_back(ring_frame(1, 2, TILE_REG_STATUS, 0));
+    gaps.push_back(0);
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+    gaps.push_back(1);
+    ring_sequence(frames, gaps, values);
+    locked_before = values[2] == 8'h01;
+
+    // the tiles that the frame passed before they unlocked are tiles 0 to missed - 1
+    frames.delete();
+    frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_APPLY_STATUS, 0));
+    for (int t = 0; t < TILES; t++) frames.push_back(ring_frame(1, t, TILE_REG_STATUS, 0));
+    ring_reads(frames, values);
+    expect_value({what, ": APPLY_STATUS"}, values[0], 8'h05);
+    missed = 0;
+    while (missed < TILES && values[missed + 1] == 8'h00) missed++;
+    for (int t = 0; t < TILES; t++)
+      expect_value($sformatf("%s: tile %0d STATUS", what, t), values[t + 1], t < missed ? 8'h00 : 8'h01);
+    state = locked_before ? "locked" : "unlocked";
+    note($sformatf("%s: tile 2 %s one cycle before it passed tile 0, %0d tiles left unlocked", what, state, missed));
+
+    // a frame that reaches tile 0 after its unlock locks every tile
+    if (!locked_before && missed != 0)
+      fail($sformatf("%s: the frame reached tile 0 after its unlock, yet %0d tiles did not lock", what, missed));
+    if (locked_before && missed == 0) window_rounds++;
+    if (missed != 0) early_rounds++;
+    if (!locked_before) after_rounds++;
+
+    // another APPLY frame locks the tiles that were left unlocked, and is refused
+    if (missed != 0) begin
+      ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
+      expect_register({what, ": APPLY_STATUS after one more APPLY"}, TOP_NODE, TOP_REG_APPLY_STATUS, 8'h15);
+      ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
+    end
+    expect_every_tile_locked(what);
+
+    // block next keeps the old values, and the second apply names next + 1
+    void'(add_blocks(1));
+    current_layer = layer.copy();
+    void'(add_blocks(2));
+    wait_drained(what, 8000);
+    await_apply(APPLY_TAKEN, what);
+  endtask
+
+  // the frame reaches tile 0 from four cycles before its unlock to three after.
+  // Between two rounds that point moves by one cycle, or by two when the
+  // unlock moves against it, so it cannot step over the unlock cycle and the
+  // next when the sweep has rounds on both sides of them.
+  task automatic apply_window_sweep();
+    for (int gap = 3; gap <= 10; gap++) apply_behind_apply(gap);
+    note($sformatf("second APPLY: %0d rounds in the cycle of tile 0's unlock or the next, %0d before, %0d after",
+                   window_rounds, early_rounds, after_rounds));
+    if (early_rounds == 0 || after_rounds == 0)
+      fail($sformatf("the sweep did not cross the first apply's unlock: %0d rounds before, %0d after", early_rounds,
+                     after_rounds));
+    if (window_rounds == 0) fail("no second APPLY reached tile 0 in the cycle of its unlock or the next");
+  endtask
+
   function automatic longint block_interval(int first, int last);
     longint worst;
     worst = 0;
@@ -1227,6 +1336,10 @@ module santolina_conv_tb;
     int counts[TILES];
     int tile;
     int entry;
+    int first;
+    longint deadline;
+    ring_frame_t frames[$];
+    int values[$];
     foreach (counts[t]) counts[t] = 0;
     out_mode = OUT_RANDOM;
     start_run(quick_layer(16));
@@ -1247,8 +1360,37 @@ module santolina_conv_tb;
       expect_register($sformatf("tile %0d INJ_ARM after the flip", tile), tile, TILE_REG_INJ_ARM, 0);
       expect_register($sformatf("tile %0d RES_ERRORS", tile), tile, TILE_REG_RES_ERRORS, counts[tile]);
     end
+
+    // with out_ready low, the collector's nine credits hold the drain of block
+    // n + 1 at entry 9 until block n leaves. Every tile is armed for entry 8
+    // there, which block n + 1 has drained, so the flip lands in block n + 2
+    // and not on entry 10, which is still to come in block n + 1.
+    out_mode = OUT_LOW;
+    first = add_blocks(2) - 2;
+    void'(add_rejected_block(1));
+    void'(add_blocks(1));
+    deadline = clk_edge + 20000;
+    while (act_block <= first + 1 && clk_edge < deadline && !finished) @(posedge clk);
+    wait_cycles(300);
+    frames.delete();
+    for (int t = 0; t < TILES; t++) begin
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_ENTRY, 8));
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_BIT, $urandom_range(43)));
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_ARM, 1));
+    end
+    ring_writes(frames);
+    wait_cycles(200);
+    frames.delete();
+    for (int t = 0; t < TILES; t++) frames.push_back(ring_frame(1, t, TILE_REG_INJ_ARM, 0));
+    ring_reads(frames, values);
+    foreach (values[t]) expect_value($sformatf("tile %0d INJ_ARM while the drain waits", t), values[t], 1);
+    out_mode = OUT_RANDOM;
+    wait_drained("injection while the drain waits for the release");
+    foreach (counts[t]) counts[t]++;
+    wait_cycles(300);
+
     expect_residue_errors("residue", counts);
-    expect_counters("residue", 0, 3, 0);
+    expect_counters("residue", 0, 4, 0);
   endtask
 
   task automatic test_reject_busy();
@@ -1447,6 +1589,8 @@ module santolina_conv_tb;
     await_apply(APPLY_TAKEN, "apply right behind a tile 11 write");
     wait_drained("layer");
     expect_counters("layer", 1, 1, 0);
+
+    apply_window_sweep();
   endtask
 
   task automatic test_counters();
