@@ -5,6 +5,7 @@ BUILD := build
 include tools/tools.mk
 include flow/conv_tile/tile.mk
 include flow/santolina_conv/top.mk
+include flow/common/handoff.mk
 include tests/tests.mk
 include tests/layout_checks.mk
 include tests/flat_timing.mk
@@ -27,6 +28,7 @@ help:
 	@echo "make tile-place  the tile through detailed placement"
 	@echo "make top-place   the top through detailed placement"
 	@echo "make views       both levels to GDS with their hand-off views"
+	@echo "make handoff     views, plain SDC and slicing script of both levels in build/handoff/"
 	@echo "make signoff     both levels rebuilt, signed off, and the project's own checks"
 
 lock:
