@@ -224,6 +224,7 @@ Records of the runs that decided something:
 - ``top-pass-1``: :doc:`santolina_conv_first_pass`
 - ``tile-pass-3`` and ``tile-rows-294``: :doc:`conv_tile_scan_enable`
 - ``top-arm-18`` to ``top-pass-2``: :doc:`santolina_conv_second_pass`
+- flat timing of shift mode with every register behind a clock gate clocked: :doc:`flat_timing_shift`
 - the final report of ``tile-pass-3`` against sign-off, and trial layouts of the tile: :doc:`conv_tile_timing_correlation`
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 

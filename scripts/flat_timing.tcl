@@ -90,6 +90,47 @@ if {![llength [all_clocks]]} {
   fail "the constraints define no clock"
 }
 
+# register clocks
+# a register counts as clocked when its active edge arrives at its clock pin.
+# a clock that reaches the pin with the other edge alone, as through a clock
+# gate whose arc the case analysis disables, leaves the register in no check.
+set active_edges {}
+set registers 0
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  incr registers
+  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  set cell_name [get_full_name $cell]
+  if {![dict exists $active_edges $cell_name]} {
+    set edges {}
+    foreach arc_set [$cell timing_arc_sets] {
+      if {[$arc_set role] eq "Reg Clk to Q"} {
+        foreach arc [$arc_set timing_arcs] {
+          lappend edges [$arc from_edge_name]
+        }
+      }
+    }
+    dict set active_edges $cell_name [lsort -unique $edges]
+  }
+  set edges [dict get $active_edges $cell_name]
+  set clocked [llength $edges]
+  foreach edge $edges {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      set clocked 0
+    }
+  }
+  if {!$clocked} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {!$registers} {
+  fail "the design holds no edge-triggered register"
+}
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] of $registers register clock pins see no active clock edge, among them [join [lrange $unclocked 0 4] {, }]"
+}
+
 # annotation
 # a cell output whose net reaches no other pin and no port has no wire to
 # extract, so it is counted apart and passes. every other unannotated driver
@@ -147,6 +188,20 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# endpoints with a timed path
+set endpoints 0
+set timed_setup 0
+set timed_hold 0
+foreach pin [sta::endpoints] {
+  incr endpoints
+  foreach {side count} {max timed_setup min timed_hold} {
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      incr $count
+    }
+  }
+}
+
 # summary
 set summary [open [file join $reports summary.txt] w]
 puts $summary "top $top"
@@ -154,6 +209,11 @@ puts $summary "instances [llength [get_cells -hierarchical *]]"
 puts $summary "blocks [expr {[llength $::env(FLAT_PARTS)] / 2}]"
 puts $summary "unannotated_drivers [llength $missing]"
 puts $summary "unloaded_drivers $dangling"
+puts $summary "registers $registers"
+puts $summary "unclocked_registers [llength $unclocked]"
+puts $summary "endpoints $endpoints"
+puts $summary "setup_endpoints $timed_setup"
+puts $summary "hold_endpoints $timed_hold"
 dict for {name value} $figures {
   puts $summary "$name $value"
 }
@@ -166,6 +226,11 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_cl
 if {[llength $missing]} {
   set list [open [file join $reports unannotated.txt] w]
   puts $list [join $missing \n]
+  close $list
+}
+if {[llength $unclocked]} {
+  set list [open [file join $reports unclocked.txt] w]
+  puts $list [join $unclocked \n]
   close $list
 }
 

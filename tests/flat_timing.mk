@@ -5,8 +5,24 @@ FLAT_BUILD := $(BUILD)/flat_timing
 
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
-FLAT_LIBS_slow := $(ASAP7_SS_LIBS)
-FLAT_LIBS_fast := $(ASAP7_FF_LIBS)
+
+# clock gates
+# the kit's clock gates make their clock arcs conditional on the enables, and
+# OpenSTA passes no rising edge through a gate whose SE is held at 1, so in
+# shift mode every register behind a gate went untimed. flat timing reads a
+# copy of each sequential library with the when conditions taken out of the
+# gates' timing groups, and the copy is refused if anything else changed.
+FLAT_LIB_DIR := $(FLAT_BUILD)/libs
+flat_lib_copy = $(FLAT_LIB_DIR)/$(notdir $(patsubst %.gz,%,$(1)))
+flat_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(call flat_lib_copy,$(lib)),$(lib)))
+FLAT_LIBS_slow := $(call flat_libs,$(ASAP7_SS_LIBS))
+FLAT_LIBS_fast := $(call flat_libs,$(ASAP7_FF_LIBS))
+
+define flat_lib_rule
+$(call flat_lib_copy,$(1)): $(1) scripts/flat_timing_lib.sh
+	@scripts/flat_timing_lib.sh $(1) $$@
+endef
+$(foreach lib,$(ASAP7_SS_LIBS) $(ASAP7_FF_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(eval $(call flat_lib_rule,$(lib)))))
 
 # the top and its routed views; the tile alone is timed with
 # make flat-timing FLAT_TOP=conv_tile FLAT_INSTANCES=
@@ -41,7 +57,7 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-
 # one mode at one corner
 # $(call flat_run,MODE,CORNER)
 define flat_run
-flat-timing-$(1)-$(2):
+flat-timing-$(1)-$(2): $(filter $(FLAT_LIB_DIR)/%,$(FLAT_LIBS_$(2)))
 	@rm -rf $(FLAT_BUILD)/$(1)_$(2) && mkdir -p $(FLAT_BUILD)/$(1)_$(2)
 	@FLAT_TOP=$(FLAT_TOP) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" \
 	FLAT_SPEF=$(call flat_top_spef,$(2)) FLAT_PARTS="$(call flat_parts,$(2))" FLAT_BLOCK_LIB=$(call flat_block_lib,$(2)) \
@@ -55,7 +71,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 
 # the runs go on past a failed one, so the table is whole. a run without a
 # summary, or a summary without a figure, fails the target too
-FLAT_FIGURES := setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unannotated_drivers unloaded_drivers failures
+FLAT_FIGURES := setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unannotated_drivers unloaded_drivers unclocked_registers failures
 
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)
@@ -63,7 +79,7 @@ flat-timing:
 	{ echo "flat timing of $(FLAT_TOP) at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes')"; \
 	  echo "netlists: $(FLAT_NETLISTS)"; \
 	  $(foreach corner,$(FLAT_CORNERS),echo "$(corner) parasitics: $(call flat_top_spef,$(corner))$(if $(FLAT_INSTANCES), and $(FLAT_BLOCK_DIR)/$(FLAT_BLOCK)_$(corner).spef under $(words $(FLAT_INSTANCES)) instances)";) \
-	  printf '%-6s %-6s' mode corner; printf ' %12s' $(FLAT_FIGURES:_drivers=); echo; \
+	  printf '%-6s %-6s' mode corner; printf ' %12s' $(patsubst %_registers,%,$(FLAT_FIGURES:_drivers=)); echo; \
 	} > $(FLAT_BUILD)/summary.txt; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
