@@ -24,11 +24,15 @@ foreach layer [$tech getLayers] {
 }
 
 # rows that reach into the notch stop at its west edge; so does the row
-# below its south edge, whose top rail would lie on the edge
+# below its south edge, whose top rail would lie on the edge, and the row
+# below that one. the weight pins on the notch's south edge sit on M3 right
+# above that row's top rail, so the grid can drop no via onto the rail under
+# them, and cells there drew 2.3% of static drop from 30 um of unfed rail.
 lassign $notch notch_x notch_y
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] < $notch_y || [$box xMax] <= $notch_x} {
+  if {[$box yMax] < $notch_y - $row_dbu || [$box xMax] <= $notch_x} {
     continue
   }
   set name [$row getName]
