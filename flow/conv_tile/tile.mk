@@ -172,7 +172,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/gds.sum
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(TILE_LOGS)/times.txt
 
 $(TILE_FINAL)/conv_tile.def: $(TILE_RESULTS)/6_final.odb
-$(TILE_FINAL)/conv_tile.v: $(TILE_RESULTS)/6_final.v
+$(TILE_FINAL)/conv_tile.v: $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.odb
 $(TILE_FINAL)/conv_tile.gds: $(TILE_RESULTS)/6_final.gds
 $(TILE_FINAL)/conv_tile.def $(TILE_FINAL)/conv_tile.v $(TILE_FINAL)/conv_tile.gds:
 	@mkdir -p $(@D)

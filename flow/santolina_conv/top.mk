@@ -175,8 +175,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 
 TOP_FINAL := $(TOP_BUILD)/final
 
-$(TOP_FINAL)/santolina_conv.def: $(TOP_RESULTS)/6_final.def
-$(TOP_FINAL)/santolina_conv.v: $(TOP_RESULTS)/6_final.v
+# the DEF and netlist have no recipe of their own, so make may keep their old
+# dates after a new final database; the copies follow the database too
+$(TOP_FINAL)/santolina_conv.def: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb
+$(TOP_FINAL)/santolina_conv.v: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.odb
 $(TOP_FINAL)/santolina_conv.gds: $(TOP_RESULTS)/6_final.gds
 $(TOP_FINAL)/santolina_conv.def $(TOP_FINAL)/santolina_conv.v $(TOP_FINAL)/santolina_conv.gds:
 	mkdir -p $(@D)
