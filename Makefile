@@ -29,7 +29,7 @@ help:
 	@echo "make top-place   the top through detailed placement"
 	@echo "make views       both levels to GDS with their hand-off views"
 	@echo "make handoff     views, plain SDC and slicing script of both levels in build/handoff/"
-	@echo "make signoff     both levels rebuilt, signed off, and the project's own checks"
+	@echo "make signoff     both levels rebuilt, signed off under the release bars, the own checks and the hand-off"
 
 lock:
 	signoff lock
@@ -56,16 +56,18 @@ views:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-final top-views-final
 
-# every level rebuilt to GDS, the full sign-off of each, tile first since the
-# top's run asks for the tile's, then the project's own checks. every step
-# runs and the target fails if any failed.
+# every level rebuilt to GDS, the full sign-off of each under the release
+# bars, tile first since the top's run asks for the tile's, then the
+# project's own checks and the hand-off folder. every step runs and the
+# target fails if any failed.
 OWN_CHECKS := reset-check tile-equivalence top-equivalence top-scan-check scan-check-tile scan-check-top \
-	layout-checks flat-timing
+	layout-checks flat-timing handoff handoff-check
+SIGNOFF_FLAGS ?= --record --release
 
 signoff: views
 	@status=0; \
-	signoff run signoff/conv_tile.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/conv_tile || status=1; \
-	signoff run signoff/santolina_conv.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/santolina_conv || status=1; \
+	signoff run signoff/conv_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/conv_tile || status=1; \
+	signoff run signoff/santolina_conv.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/santolina_conv || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \

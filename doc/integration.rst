@@ -10,7 +10,7 @@ Santolina-CONV is delivered as one hardened partition, ``santolina_conv``: an L-
 Views
 -----
 
-``make handoff`` collects the views of both levels into ``build/handoff/``. Below, NAME is ``conv_tile`` or ``santolina_conv``.
+``make handoff`` collects the views of both levels into ``build/handoff/``, one folder for each level (``conv_tile/``, ``santolina_conv/``). Below, NAME is ``conv_tile`` or ``santolina_conv``.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ Views
    * - ``NAME.gds``
      - layout, with the twelve tiles merged into the partition's GDS
    * - ``NAME.lef``
-     - abstract with the pins on their layers, every used layer obstructed over the whole die (M1 to M5 for the tile, M1 to M9 for the partition) and the supply pins on M5 (tile) or M9 (partition)
+     - abstract with the pins on their layers, every used layer obstructed (M1 to M5 over the whole tile, M1 to M9 over the L of the partition, so the notch is free) and the supply pins on M5 (tile) or M9 (partition)
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
      - timing models at SS, TT and FF
    * - ``NAME.v``
@@ -28,9 +28,9 @@ Views
    * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
      - parasitics of the routed layout, equal at the three corners because the kit has one set of extraction rules
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - constraints of the functional and the shift mode
-   * - ``slicing.tcl``, ``check_slicing.tcl``
-     - the tile's slicing script and its check
+     - constraints of the functional and the shift mode, with plain port delays resolved at SS
+   * - ``conv_tile/slicing/slicing.tcl``, ``check_slicing.tcl``, ``slicing_sites.tsv``
+     - the tile's slicing script, its check and the sites of the delivered tile
    * - ``MANIFEST.tsv``
      - a line for each file with its level, view, corner or mode, size in bytes, SHA-256 and the commit it was built from
 
@@ -53,7 +53,9 @@ Views
 Constraints
 ~~~~~~~~~~~
 
-Both modes have the same clock uncertainties, 5% derates on cells and nets (early 0.95, late 1.05), a ``BUFx2_ASAP7_75t_R`` driver on every input and 10 fF on every output. The project's own constraints count each port delay from the mean arrival of the clock at the level's port registers, which a helper of the sign-off command computes once the clock tree is built. The hand-off SDC carries those delays as plain values, written from a timed session of the routed database, so it reads in any timer without that helper. The tile's SDC gives every core port 70% of the period (660 ps) outside the tile and the ring ports 4.0 ns, which is what the top was built against.
+Both modes have the same clock uncertainties, 5% derates on cells and nets (early 0.95, late 1.05), a ``BUFx2_ASAP7_75t_R`` driver on every input and 10 fF on every output. The project's own constraints count each port delay from the mean arrival of the clock at the level's port registers, which a helper of the sign-off command computes once the clock tree is built. The hand-off SDC carries those delays as plain values, written from a timed session of the routed database, so it reads in any timer without that helper. The values are those of the slow corner, where the tree is slowest; at TT and FF the mean clock arrival is earlier (in the tile 174 ps and 133 ps against 248 ps), so the hand-off SDC is for SS only. ``make handoff-check`` reads each file in OpenSTA with an empty environment, and in ``func`` its port slacks equal sign-off's within 7.4 ps, 12.5 ps on the partition's ring ports, which is the difference between the two extractions (run record Hand-off constraints).
+
+In ``shift`` mode ``scan_en`` holds the clock gates' test enable at 1, and the kit's Liberty gives the gate's clock arc a condition that OpenSTA then reads as false, so a timer that reads the stock files leaves the registers behind every clock gate unclocked in that mode. Time ``shift`` with a copy of the libraries in which the clock gates' arcs have no condition. The tile's SDC gives every core port 70% of the period (660 ps) outside the tile and the ring ports 4.0 ns, which is what the top was built against.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -94,7 +96,13 @@ Every tile output comes from a flop and every tile input reaches its first flop 
 Slicing script
 ~~~~~~~~~~~~~~
 
-The slicing script places the tile's weight, accumulator and slot-sum flops in bit-ordered columns before the rest of the tile is placed, and its check confirms that they stay on their sites. Its use after a resynthesis of the tile is described here.
+Inside the tile, 2,558 flops are fixed on sites of their own before the first global placement: the 512 weight registers, the 2,016 accumulator bits and the 30 slot-sum bits. The slicing script computes these sites from the register names alone, so it needs no change after a resynthesis as long as synthesis keeps the names ``u_weights.g_buffer[*].g_channel[*].g_input[*].weight_q[*]``, ``u_accumulators.g_slot[*].g_bank[*].acc_q[*]`` and ``u_slot_sum.sum_q[*]``. It stops with ``FLW-931`` if one of these families matches no flop, which means that a name has changed and its pattern must follow it, and with ``FLW-930`` if a flop finds no free site.
+
+After a resynthesis:
+
+#. Run the script on the new floorplan, after the taps are placed and before global placement, with ``RESULTS_DIR`` set. The flow runs it as its hook before the first global placement. It fixes each flop at the free site nearest its column and row, and writes the sites to ``slicing_sites.tsv`` in ``RESULTS_DIR``, one line a flop.
+#. Place, build the clock trees and route as usual. The flops are placed as firm, which keeps the placer from moving them.
+#. Check the routed layout with ``check_slicing.tcl``, which reads the site list from ``CHECK_SITES``, the routed DEF from ``CHECK_DEF`` and the LEF files from ``CHECK_LEFS``. Every flop must lie within 1 um of its site, and the check fails on a missing flop or a larger distance. ``make tile-final`` runs it on the routed tile.
 
 Outline and pins
 ----------------
@@ -376,5 +384,4 @@ Open items are those of the README.
 - The tile's setup margin is thin: +14.1 ps at sign-off and +3.3 ps in the flow's own report, and it moved by 15 to 20 ps between otherwise equal layouts.
 - Flat timing of the partition runs in OpenSTA. The place-and-route tool's timer takes the inputs of each full adder as switching together in the flat design but not in the tile alone, which adds 8 to 9 ps to each adder. It read -6.3 ps on a path inside ``u_tile_9`` that OpenSTA reads as +8.6 ps.
 - The residue check of the requantizer's shift and rounding stage cannot be tripped by the injection, which flips the product, and the product check always catches that first. Nothing at the ports can make the shift stage alone fail.
-- The partition's abstract obstructs every layer over the whole bounding box, notch included. The obstruction must be cut back to the L before another block is placed in the notch.
 - A capture cycle is not a timed mode (see Test).
