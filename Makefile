@@ -56,13 +56,15 @@ views:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-final top-views-final
 
-# every level rebuilt to GDS, the full sign-off of each under the release
-# bars, tile first since the top's run asks for the tile's, then the
-# project's own checks and the hand-off folder. every step runs and the
-# target fails if any failed.
+# every level rebuilt to GDS, the full sign-off of each, tile first since
+# the top's run asks for the tile's, then the project's own checks and the
+# hand-off folder. every step runs and the target fails if any failed. the
+# release bars compare the main figures with runs/signoff.csv, so a layout
+# that moves them is first signed off with SIGNOFF_FLAGS=--record, which
+# writes that file.
 OWN_CHECKS := reset-check tile-equivalence top-equivalence top-scan-check scan-check-tile scan-check-top \
 	layout-checks flat-timing handoff handoff-check
-SIGNOFF_FLAGS ?= --record --release
+SIGNOFF_FLAGS ?= --release
 
 signoff: views
 	@status=0; \
