@@ -215,6 +215,50 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - as ``tile-pass-3`` and ``top-pass-2``
      - 
+   * - ``top-pass-3``
+     - 12180cc
+     - ``santolina_conv``
+     - GDS and views, full sign-off and own checks
+     - +77.1 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+   * - ``top-row-blockage``
+     - 1139e6a with a blockage over the row above the last one under the notch
+     - ``santolina_conv``
+     - GDS, sign-off of placement, electrical, slack, routing, clocks and ir
+     - +25.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+   * - ``top-row-blockage-2``
+     - as ``top-row-blockage``, blockage over the last row
+     - ``santolina_conv``
+     - detailed placement failed (DPL-0033)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-row-cut``
+     - 5e23337
+     - ``santolina_conv``
+     - GDS, sign-off of placement, electrical, slack, routing, clocks and ir
+     - +56.9 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
 
 Records of the runs that decided something:
 
@@ -226,6 +270,8 @@ Records of the runs that decided something:
 - ``top-arm-18`` to ``top-pass-2``: :doc:`santolina_conv_second_pass`
 - flat timing of shift mode with every register behind a clock gate clocked: :doc:`flat_timing_shift`
 - the final report of ``tile-pass-3`` against sign-off, and trial layouts of the tile: :doc:`conv_tile_timing_correlation`
+- ``top-pass-3`` to ``top-row-cut``: :doc:`santolina_conv_closure`
+- the hand-off constraints against sign-off's port slacks: :doc:`handoff_sdc`
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
