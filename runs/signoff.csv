@@ -23,17 +23,17 @@ santolina_conv,bench_depth,576
 santolina_conv,bench_slots,18
 santolina_conv,bench_verdict_cycles,26
 santolina_conv,block_cycles_over_bound,-9
-santolina_conv,cell_area_um2,5717.11
+santolina_conv,cell_area_um2,5874.43
 santolina_conv,core_area_um2,148657
 santolina_conv,die_area_um2,149490
 santolina_conv,excepted_endpoints,590
 santolina_conv,exceptions,18
-santolina_conv,hold_slack_ns,0.00896
+santolina_conv,hold_slack_ns,0.008903
 santolina_conv,max_delays_ns,10.943
 santolina_conv,period_ns,0.943
-santolina_conv,power_mw,67.5355
-santolina_conv,setup_slack_ns,0.099702
+santolina_conv,power_mw,68.3707
+santolina_conv,setup_slack_ns,0.056916
 santolina_conv,synth_cells,18946
-santolina_conv,timed_endpoints,41443
+santolina_conv,timed_endpoints,41519
 santolina_conv,verdict_cycles_over_bound,-1
-santolina_conv,wire_length_um,783091
+santolina_conv,wire_length_um,806436
