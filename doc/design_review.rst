@@ -117,7 +117,7 @@ The design was reviewed once more after both levels had passed sign-off, against
      - The top's sign-off configuration listed 61 registers as retimed although no step moves a register. With that entry the next states of the 2,599 registers that they enable rested on 64 random runs instead of a proof, and the configuration stated a retiming that did not happen. Synthesis named the sequencer's one-bit issue registers after the module that holds them, while the rtl check reads the RTL flat and names them after the top's wires that they drive.
      - medium
      - Synthesis names these eight registers after those wires, and the entry is removed. The rest of the netlist is unchanged.
-     - the rtl check of the top without the entry (runs/, closure records)
+     - the rtl check of the top without the entry (run record Closure of the top level, and every full sign-off since)
    * - D2
      - The tile closed at +14.1 ps setup at sign-off and at +3.3 ps in the flow's final report, and the flow's figure moved by 15 to 20 ps between otherwise equal layouts, so an ECO judged by the flow could not be trusted to hold at sign-off.
      - medium
@@ -129,10 +129,10 @@ The design was reviewed once more after both levels had passed sign-off, against
      - The interface gives all three outcomes, how the host can tell the last from ``STATUS`` bit 0, and how it ends. The RTL is frozen, so the last case stays a property of the design.
      - ``layer`` (eight blind second applies at 3 to 10 idle cycles, which cross the window of tile 0); the mutant "relock condition forced true" is caught by it
    * - D4
-     - The requirements estimate about 350,000 placed cells, and the design places 286,530 with ``SLOTS`` at the top of its range and no function left out. Without a stated figure, the estimate reads as a miss.
+     - The requirements estimate about 350,000 placed cells, and the design places 288,193 with ``SLOTS`` at the top of its range and no function left out. Without a stated figure, the estimate reads as a miss.
      - low
-     - The specification gives 286,530 as the corrected planned size beside the estimate (section Size). Nothing is padded or cut.
-     - the cell counts of the recorded sign-off run
+     - The specification gives 288,193 as the corrected planned size beside the estimate (section Size). Nothing is padded or cut.
+     - the cell counts of ``make layout-checks`` in ``release-1.0``
    * - D5
      - The tile's injection register flips only the requantizer's product, which the product's residue check always catches first. Nothing at the ports, on the ring or in the field can make the shift-and-rounding residue check fail alone, so that check can never be exercised, and the mutant that disables it survives.
      - medium

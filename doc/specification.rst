@@ -280,7 +280,7 @@ Growth rises as the core shrinks, since the denser tile takes more repair buffer
 Size
 ~~~~
 
-The requirements estimate about 350,000 placed cells. The design places 12 x 20,788 + 37,074 = 286,530 cells (tile and top of the recorded sign-off run), with ``SLOTS`` at 18, the top of its range, and every function of the requirements in place. This total is the corrected planned size. The shortfall is in the tile: synthesis gives it about 12,000 cells fewer than the plan's 28,000 at every slot count of the range, and one slot moves only about 170 cells (run record Slot count). Placement, the tree and repair then bring it to 20,788. The design is neither padded nor cut to meet the estimate.
+The requirements estimate about 350,000 placed cells. The design places 12 x 20,788 + 38,737 = 288,193 cells (tile and top of the release layout, run ``release-1.0``), with ``SLOTS`` at 18, the top of its range, and every function of the requirements in place. This total is the corrected planned size. The shortfall is in the tile: synthesis gives it about 12,000 cells fewer than the plan's 28,000 at every slot count of the range, and one slot moves only about 170 cells (run record Slot count). Placement, the tree and repair then bring it to 20,788. The design is neither padded nor cut to meet the estimate.
 
 Inside a tile, data flows from the input edge: weight buffers and multipliers, the adder trees, the accumulator banks, then the requantizer and output buffer beside the output edge. Every accumulator, weight-register and slot-sum flop is placed by the slicing script in bit-ordered columns aligned with its adder tree before the rest of the tile is placed.
 
