@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Santolina-CONV is delivered as one hardened partition, ``santolina_conv``: an L-shaped block in ASAP7 that runs at 1.06 GHz (943 ps) and contains twelve placed copies of the hardened tile ``conv_tile``. The accelerator places four partitions, each with its notch against its own weight-buffer partition. Ports, frames and registers are defined in the interface document (Santolina-CONV interface). Figures in this note come from the recorded sign-off run (``tile-pass-3`` and ``top-pass-2``, repeated from a clean checkout as ``clean-signoff``) unless another run is named.
+Santolina-CONV is delivered as one hardened partition, ``santolina_conv``: an L-shaped block in ASAP7 that runs at 1.06 GHz (943 ps) and contains twelve placed copies of the hardened tile ``conv_tile``. The accelerator places four partitions, each with its notch against its own weight-buffer partition. Ports, frames and registers are defined in the interface document (Santolina-CONV interface). Figures in this note come from the release run ``release-1.0`` (runs/index.rst), whose figures runs/signoff.csv records, unless another run is named.
 
 .. image:: pictures/santolina_conv_floorplan.png
    :width: 480
@@ -84,14 +84,14 @@ Every tile output comes from a flop and every tile input reaches its first flop 
      - 75 to 85
    * - ``santolina_conv``
      - ``clk``
-     - 379 to 475
-     - 283 to 363
-     - 226 to 307
+     - 389 to 491
+     - 293 to 387
+     - 236 to 331
    * - ``santolina_conv``
      - ``ring_clk``
-     - 325 to 383
-     - 250 to 301
-     - 209 to 265
+     - 338 to 384
+     - 258 to 300
+     - 212 to 254
 
 Slicing script
 ~~~~~~~~~~~~~~
@@ -218,7 +218,7 @@ For instance, four copies around a common centre take R0 in the south-west, MY i
 Ports and budgets
 -----------------
 
-Every input of the streams, the replay handshake and the ring goes to a flop in the spine arm where it enters, and every such output leaves from a flop there, apart from the reset gating of the control outputs. The budgets below are the time outside the partition, signed off with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load on every port and a minimum delay of 0. They count from the mean arrival of the clock at the partition's port registers, which lie within 12.4 ps of that mean. The SoC's clock tree must therefore balance the flops on its side of each stream against the partition's clock insertion, which the timing model gives.
+Every input of the streams, the replay handshake and the ring goes to a flop in the spine arm where it enters, and every such output leaves from a flop there, apart from the reset gating of the control outputs. The budgets below are the time outside the partition, signed off with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load on every port and a minimum delay of 0. They count from the mean arrival of the clock at the partition's port registers, which lie within 16.7 ps of that mean. The SoC's clock tree must therefore balance the flops on its side of each stream against the partition's clock insertion, which the timing model gives.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +326,8 @@ The static drop budget is 3% of each rail at 0.70 V, 21 mV. The specification gi
      - Measured, VSS
    * - partition grid, from the bump sites
      - 2%
-     - 1.32% (9.27 mV, at ``u_tile_3``)
-     - 1.27% (8.87 mV)
+     - 1.33% (9.3 mV, at ``u_tile_3``)
+     - 1.27% (8.86 mV)
    * - inside a tile, from its M5 pins
      - 1%
      - 0.23% (1.62 mV)
@@ -337,7 +337,7 @@ The static drop budget is 3% of each rail at 0.70 V, 21 mV. The specification gi
      -
      -
 
-The 3% less the partition's 2% and the tile's 1% leaves nothing, so the SoC may spend none of the static budget. Every bump site must carry a bump of its rail at the nominal supply. The two levels together measured at most 1.55%, but that margin is not allotted to the SoC.
+The 3% less the partition's 2% and the tile's 1% leaves nothing, so the SoC may spend none of the static budget. Every bump site must carry a bump of its rail at the nominal supply. The two levels together measured at most 1.56%, but that margin is not allotted to the SoC.
 
 Each rail has a 16 um pad every 50 um over the L, the other rail's pads half a pitch to the east, and each pad feeds the M9 straps of its rail beneath it at four points. Pads that would reach into the notch are left out.
 
@@ -368,13 +368,13 @@ Sign-off figures
    * - Figure
      - Value
    * - setup and hold slack of the partition, tiles by their models
-     - +99.7 ps, +9.0 ps
+     - +56.9 ps, +8.9 ps
    * - setup and hold slack of the tile
      - +14.1 ps, +5.1 ps
    * - flat timing of the partition with the tiles' netlists and parasitics (``make flat-timing``)
      - setup +8.6 ps at SS, hold +8.3 ps at FF
    * - power on the bench workload (K = 576) at TT
-     - 67.5 mW, of which 54.0 mW in the twelve tiles, from the activity of a simulation without cell delays (no glitch power)
+     - 68.4 mW, of which 54.0 mW in the twelve tiles, from the activity of a simulation without cell delays (no glitch power)
 
 Known limits and open items
 ---------------------------
