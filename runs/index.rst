@@ -259,6 +259,28 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - 
      - 
+   * - ``release-record``
+     - 6894f75, ``make signoff`` from a clean checkout, then ``signoff run --record`` of both levels
+     - both
+     - GDS and views, full sign-off of both levels, every own check, hand-off folder
+     - +14.1 tile, +56.9 top (sign-off)
+     - 0
+     - +5.1 tile, +8.9 top (sign-off)
+     - 0
+     - 0
+     - 3,636.2 tile, 5,874.4 top
+     - 20,788 tile, 38,737 top
+   * - ``release-1.0``
+     - c09bd5a, ``make signoff`` from a clean checkout, release bars
+     - both
+     - GDS and views, full sign-off of both levels under the release bars, every own check, hand-off folder
+     - +14.1 tile, +56.9 top (sign-off)
+     - 0
+     - +5.1 tile, +8.9 top (sign-off)
+     - 0
+     - 0
+     - as ``release-record``
+     - 
 
 Records of the runs that decided something:
 
@@ -270,10 +292,11 @@ Records of the runs that decided something:
 - ``top-arm-18`` to ``top-pass-2``: :doc:`santolina_conv_second_pass`
 - flat timing of shift mode with every register behind a clock gate clocked: :doc:`flat_timing_shift`
 - the final report of ``tile-pass-3`` against sign-off, and trial layouts of the tile: :doc:`conv_tile_timing_correlation`
-- ``top-pass-3`` to ``top-row-cut``: :doc:`santolina_conv_closure`
+- ``top-pass-3`` to ``top-row-cut``, and ``release-record``: :doc:`santolina_conv_closure`
+- ``release-1.0``: :doc:`release_1_0`
 - the hand-off constraints against sign-off's port slacks: :doc:`handoff_sdc`
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
-``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs ``tile-pass-3`` and ``top-pass-2``; a later run's record check compares its main figures with it.
+``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``; a later run's record check, and the release bars, compare its main figures with it.

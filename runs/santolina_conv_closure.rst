@@ -72,4 +72,4 @@ The first reading of ``top-row-cut`` showed port skew equal to that of ``top-row
 Not checked
 -----------
 
-The trial layouts got only the placement, electrical, slack, routing, clocks and ir checks. The full sign-off of ``top-row-cut`` is the release run in runs/index.rst.
+The trial layouts got only the placement, electrical, slack, routing, clocks and ir checks, with the ir check alone. The full sign-off of the ``top-row-cut`` layout (commit 6894f75, recorded in runs/signoff.csv) passed all 29 checks, and read the drop as 1.33% on VDD (9.3 mV at ``u_tile_3``, away from the notch) and 1.27% on VSS. The trial's 1.19% came from the ir check run with only the five others above; why the two runs of the same layout differ was not examined. The release run ``release-1.0`` in runs/index.rst repeats it from a clean checkout.
