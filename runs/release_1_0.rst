@@ -57,7 +57,7 @@ Own checks
 
     slicing check passed: 2558 flops within 1.0 um of their sites
     reset-check: 2 passed, 0 failed
-    [eqcheck] Verdict: EQUIVALENT (exit 0)        (placed tile, and synthesized top, against the RTL)
+    tile-equivalence, top-equivalence: proved equal to the RTL, exit status 0
     scan flops 7936, on chains 7936, reset synchronizer stages 4
     scan: 13 passed, 0 failed                     (every chain of the placed tile)
     scan: 162 passed, 0 failed                    (all 161 chains of the routed top, 69,208 flops)
