@@ -234,7 +234,7 @@ The top's node lies at the end of the ring, after tile 11, so every frame that w
      - ``INJ_ARM``
      - read, write
      - 0x00
-     - write bit 0 = 1 to arm; reads 1 until the flip is done
+     - write bit 0 = 1 to arm; reads 1 until the change is done
    * - 0x0f
      - ``ID``
      - read
@@ -285,17 +285,17 @@ Channel c of tile t (0 to 3) is output channel 4t + c. Its registers lie at 8c p
      - ``INJ_ENTRY``
      - read, write
      - 0x00
-     - output entry whose product is flipped, 0 to 4S - 1
+     - output entry whose drain is changed, 0 to 4S - 1
    * - 0x21
      - ``INJ_BIT``
      - read, write
      - 0x00
-     - bit of the 44-bit product that is flipped, 0 to 43
+     - injection code in bits 5 to 0: a bit of the product (0 to 43), a later step (44 to 47) or none (48 to 63); bits 7 and 6 are dropped and read 0
    * - 0x22
      - ``INJ_ARM``
      - read, write
      - 0x00
-     - write bit 0 = 1 to arm; reads 1 until the flip is done
+     - write bit 0 = 1 to arm; reads 1 until the change is done
    * - 0x24
      - ``RES_ERRORS``
      - read, write
@@ -340,7 +340,34 @@ After a core reset there are no active parameters. The engine holds ``act_ready`
 Injection
 ~~~~~~~~~
 
-A tile's injection flips bit ``INJ_BIT`` of the requantizer's product for the first drain of entry ``INJ_ENTRY`` that follows the arming, once. A value of ``INJ_BIT`` from 44 to 63 flips nothing but still uses up the arming. Writing ``INJ_ARM`` with bit 0 clear has no effect. The top's injection flips bit ``INJ_BIT`` of the twelve tiles' total for slot ``INJ_SLOT`` at the first checksum compare of that slot that follows the arming, once. Writes to ``INJ_ENTRY``, ``INJ_SLOT`` or ``INJ_BIT`` while armed are dropped. A correct engine then rejects the affected block and replays it, and the replay passes.
+A tile's injection changes the first drain of entry ``INJ_ENTRY`` that follows the arming, once, in the step that ``INJ_BIT`` selects. The equations are in the specification (Injection into the requantizer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``INJ_BIT``
+     - Change
+     - Residue checks that fail
+   * - 0 to 43
+     - bit ``INJ_BIT`` of the product inverted
+     - product, shift
+   * - 44
+     - the product check's predicted residue taken with bit 0 inverted
+     - product
+   * - 45
+     - bit 0 of the rounding sum inverted
+     - shift
+   * - 46
+     - bit 0 of the zero-point sum inverted
+     - zero point
+   * - 47
+     - bit 0 of the clamped result inverted as the clamp check reads it
+     - clamp
+   * - 48 to 63
+     - none
+     - none
+
+For codes 0 to 47 the changed entry's residue verdict fails, ``RES_ERRORS`` counts one entry, and the block is rejected like any other, so that its replay passes, or ``fault`` is raised if the block was already a retry. A code from 48 to 63 changes nothing and rejects nothing, but still uses up the arming. In every case ``INJ_ARM`` falls after the drain of the entry. Writing ``INJ_ARM`` with bit 0 clear has no effect. The top's injection flips bit ``INJ_BIT`` of the twelve tiles' total for slot ``INJ_SLOT`` at the first checksum compare of that slot that follows the arming, once. Writes to ``INJ_ENTRY``, ``INJ_SLOT`` or ``INJ_BIT`` while armed are dropped. A correct engine then rejects the affected block and replays it, and the replay passes.
 
 Test
 ----
@@ -394,7 +421,17 @@ Requests that meet
    * - core reset while an apply is pending
      - cancelled
    * - injection register written while armed
-     - dropped
+     - dropped, including a write to ``INJ_BIT`` that would select another step
+   * - ``INJ_ARM`` written with bit 0 set while armed
+     - no effect; the arming in force keeps its entry and code
+   * - ring reset while armed
+     - ``INJ_ENTRY``, ``INJ_BIT`` and ``INJ_ARM`` clear, and the core drops the arming within three core cycles of ``INJ_ARM`` clearing; a drain of the entry that reached the multiply stage before that is still changed as its code says, and its block is rejected
+   * - core reset while armed
+     - drains in flight are dropped, and the first drain of the entry after the reset is changed. Where a drain had already been changed before the reset and ``INJ_ARM`` still reads 1, the order is free: the core may take the arming again and change a second drain, so ``RES_ERRORS`` can rise by one or two
+   * - changed drain in the work that a reject drops
+     - the drain is still changed and counted in ``RES_ERRORS``, and the arming is used up; the hub ignores its verdict, and the replay is not changed
+   * - arming that meets a drain of the same entry
+     - a drain that reaches the multiply stage before the core has seen the arming is not changed, and the next drain of the entry, in the next block or the replay, is; the arming is never split between two drains
    * - ``DEPTH_LO``, ``DEPTH_HI``, ``APPLY_LO`` or ``APPLY_HI`` written while an apply is pending
      - kept for the next apply; the pending one keeps the values it had when ``APPLY`` was written
    * - apply naming a block other than 0 after a core reset

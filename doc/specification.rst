@@ -45,6 +45,40 @@ The residue check works modulo 7 beside the datapath, from the residues of a and
 - the zero point: r ≡ q + z (mod 7);
 - the clamp: the checker decides independently from r whether the result is r, 127, -128 or z, and the output must be that value, with y ≡ r (mod 7) when it is r.
 
+Each check compares what its step produced with what the previous step handed on, except the shift check, which compares the recombined value with a·m rather than with p. A wrong product therefore fails both the product check and the shift check, while a wrong q, l, r or y fails only the check of its own step.
+
+Injection into the requantizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A correct requantizer never fails a residue check, so each tile can change one drain on request (interface document, Injection). The arming picks an output entry and a code, and the first drain of that entry that reaches the requantizer's multiply stage with the arming pending carries the change. The code selects the step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Change to the drain
+     - Checks that fail
+   * - 0 to 43
+     - bit ``code`` of p inverted
+     - product, shift
+   * - 44
+     - the product check's predicted residue (a mod 7)(m mod 7) mod 7 taken with bit 0 inverted; p and every later value stay correct
+     - product
+   * - 45
+     - bit 0 of t inverted, with t = p for n = 0; q and l are then taken from the changed t, so l (n of 1 and more) or q (n = 0) changes by one
+     - shift
+   * - 46
+     - bit 0 of r inverted; the clamp and its checker both read the changed r, so y follows it
+     - zero point
+   * - 47
+     - bit 0 of the clamp's result inverted where the checker reads it; the output byte is correct
+     - clamp
+   * - 48 to 63
+     - none
+     - none
+
+Inverting bit 0 changes a value by one, and so changes its residue, so each code fails its checks for every operand. The change rides with the drain through the requantizer's stages, so a later drain or arming cannot move it to another entry.
+
 Block schedule
 --------------
 
