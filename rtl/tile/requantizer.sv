@@ -35,6 +35,12 @@ module requantizer
   localparam logic [1:0] PICK_LOW = 2'd2;
   localparam logic [1:0] PICK_ZERO = 2'd3;
 
+  // injection codes past the product's 44 bits, one for each later check
+  localparam logic [SHIFT_W-1:0] INJECT_PRODUCT_CHECK = SHIFT_W'(44);
+  localparam logic [SHIFT_W-1:0] INJECT_ROUNDING = SHIFT_W'(45);
+  localparam logic [SHIFT_W-1:0] INJECT_ZERO_POINT = SHIFT_W'(46);
+  localparam logic [SHIFT_W-1:0] INJECT_CLAMP = SHIFT_W'(47);
+
   function automatic logic [2:0] power_of_two_mod7(input logic [SHIFT_W-1:0] exponent);
     case (exponent % 3)
       0: power_of_two_mod7 = 3'd1;
@@ -179,6 +185,10 @@ module requantizer
   logic [SHIFT_W-1:0]       shift_6;
   logic [ZERO_W-1:0]        zero_6;
   logic                     relu_6;
+  logic                     check_flip_6;
+  logic                     round_flip_6;
+  logic                     zero_flip_6;
+  logic                     clamp_flip_6;
 
   always_ff @(posedge stage_clk[6]) begin
     entry_6 <= entry_5;
@@ -188,6 +198,10 @@ module requantizer
     shift_6 <= shift_5;
     zero_6 <= zero_5;
     relu_6 <= relu_5;
+    check_flip_6 <= flip_5 & (flip_bit_5 == INJECT_PRODUCT_CHECK);
+    round_flip_6 <= flip_5 & (flip_bit_5 == INJECT_ROUNDING);
+    zero_flip_6 <= flip_5 & (flip_bit_5 == INJECT_ZERO_POINT);
+    clamp_flip_6 <= flip_5 & (flip_bit_5 == INJECT_CLAMP);
   end
 
   // rounding add
@@ -223,16 +237,22 @@ module requantizer
   logic [SHIFT_W-1:0]  shift_7;
   logic [ZERO_W-1:0]   zero_7;
   logic                relu_7;
+  logic                zero_flip_7;
+  logic                clamp_flip_7;
 
+  // the product check alone sees its predicted residue flipped, since the
+  // shift check compares the recombined quotient with a.m as well
   always_ff @(posedge stage_clk[7]) begin
     entry_7 <= entry_6;
-    total_7 <= total;
-    product_fail_7 <= product_residue != expected_6;
+    total_7 <= total ^ TOTAL_W'(round_flip_6);
+    product_fail_7 <= product_residue != (expected_6 ^ 3'(check_flip_6));
     expected_7 <= expected_6;
     offset_7 <= offset_residue;
     shift_7 <= shift_6;
     zero_7 <= zero_6;
     relu_7 <= relu_6;
+    zero_flip_7 <= zero_flip_6;
+    clamp_flip_7 <= clamp_flip_6;
   end
 
   // barrel shift
@@ -251,6 +271,8 @@ module requantizer
   logic [SHIFT_W-1:0]  shift_8;
   logic [ZERO_W-1:0]   zero_8;
   logic                relu_8;
+  logic                zero_flip_8;
+  logic                clamp_flip_8;
 
   always_ff @(posedge stage_clk[8]) begin
     entry_8 <= entry_7;
@@ -262,6 +284,8 @@ module requantizer
     shift_8 <= shift_7;
     zero_8 <= zero_7;
     relu_8 <= relu_7;
+    zero_flip_8 <= zero_flip_7;
+    clamp_flip_8 <= clamp_flip_7;
   end
 
   // zero point
@@ -291,10 +315,11 @@ module requantizer
   logic [SHIFT_W-1:0]  shift_9;
   logic [ZERO_W-1:0]   zero_9;
   logic                relu_9;
+  logic                clamp_flip_9;
 
   always_ff @(posedge stage_clk[9]) begin
     entry_9 <= entry_8;
-    offset_sum_9 <= offset_sum;
+    offset_sum_9 <= offset_sum ^ TOTAL_W'(zero_flip_8);
     quotient_residue_9 <= quotient_residue;
     remainder_residue_9 <= remainder_residue;
     product_fail_9 <= product_fail_8;
@@ -303,6 +328,7 @@ module requantizer
     shift_9 <= shift_8;
     zero_9 <= zero_8;
     relu_9 <= relu_8;
+    clamp_flip_9 <= clamp_flip_8;
   end
 
   // saturation and floor, written at edge 10
@@ -374,7 +400,7 @@ module requantizer
     sum_residue_10 <= sum_residue;
     offset_expected_10 <= mod7(6'(quotient_residue_9) + 6'(zero_residue));
     pick_10 <= pick;
-    result_10 <= write_data;
+    result_10 <= write_data ^ 8'(clamp_flip_9);
     zero_10 <= zero_9;
   end
 
