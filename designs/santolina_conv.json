@@ -72,9 +72,11 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=params",
       "+test=checksum",
-      "+test=residue",
+      "+test=product",
+      "+test=shift",
+      "+test=zero_point",
+      "+test=clamp",
       "+test=reject_busy",
       "+test=fault",
       "+test=layer",

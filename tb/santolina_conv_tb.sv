@@ -928,10 +928,17 @@ module santolina_conv_tb;
   endtask
 
   task automatic start_run(layer_setting layer);
+    // a second start in the same simulation asserts both resets between clock edges
+    if (outputs_checked) begin
+      @(posedge clk);
+      #(clk_low * 0.5);
+    end
     forget_core_state();
     forget_ring_state();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    core_reset_edges = 0;
+    ring_reset_edges = 0;
     repeat (6) @(posedge ring_clk);
     #2.9;
     ring_rst_n = 1'b1;
@@ -966,6 +973,13 @@ module santolina_conv_tb;
     layer_setting layer;
     layer = new(depth);
     layer.randomize_quick();
+    return layer;
+  endfunction
+
+  function automatic layer_setting step_layer(int depth);
+    layer_setting layer;
+    layer = new(depth);
+    layer.randomize_steps();
     return layer;
   endfunction
 
@@ -1049,6 +1063,97 @@ module santolina_conv_tb;
       expect_value($sformatf("tile %0d INJ_ARM after arming", t), values[3 * t], 1);
       expect_value($sformatf("tile %0d INJ_ENTRY written while armed", t), values[3 * t + 1], entry[t]);
       expect_value($sformatf("tile %0d INJ_BIT written while armed", t), values[3 * t + 2], bit_index[t]);
+    end
+  endtask
+
+  // injection into the requantizer's steps
+  localparam int FIRST_STEP_CODE = 44;
+  localparam int FIRST_INERT_CODE = 48;
+
+  int step_kinds[ENTRY_KINDS];
+
+  function automatic block_stimulus step_block();
+    block_stimulus block;
+    block = new_block();
+    for (int i = 0; i < 3; i++) block.quiet_slot($urandom_range(SLOTS - 1));
+    return block;
+  endfunction
+
+  // arms a random set of tiles, each on an entry of the kind next in turn, for
+  // the next block. A step code rejects the block once, an inert code from
+  // 48 on (one of its own in each tile) leaves it alone.
+  task automatic step_round(int code, int round, ref int counts[TILES]);
+    block_stimulus block;
+    ring_frame_t frames[$];
+    int values[$];
+    bit armed[TILES];
+    int entry[TILES];
+    int tile_code[TILES];
+    int other;
+    string what;
+    what = $sformatf("code %0d, round %0d", code, round);
+    block = step_block();
+    block.rejects = code < FIRST_INERT_CODE ? 1 : 0;
+    foreach (armed[t]) begin
+      armed[t] = round == 0 || code >= FIRST_INERT_CODE || $urandom_range(3) != 0;
+      entry[t] = block.pick_entry(t, entry_kind_t'((t + round) % ENTRY_KINDS));
+      tile_code[t] = code < FIRST_INERT_CODE ? code : FIRST_INERT_CODE + (code + t) % 16;
+      if (!armed[t]) continue;
+      if (block.rejects != 0) step_kinds[block.entry_kind(t, entry[t])]++;
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_ENTRY, entry[t]));
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_BIT, tile_code[t]));
+      frames.push_back(ring_frame(0, t, TILE_REG_INJ_ARM, 1));
+    end
+    ring_writes(frames);
+
+    // another step, another entry and a second arming, all while armed, change nothing
+    if (round == 0) begin
+      other = $urandom_range(TILES - 1);
+      frames.delete();
+      frames.push_back(ring_frame(0, other, TILE_REG_INJ_BIT,
+                                  FIRST_STEP_CODE + (tile_code[other] + $urandom_range(3, 1)) % 4));
+      frames.push_back(ring_frame(0, other, TILE_REG_INJ_ENTRY, (entry[other] + 1) % BEATS));
+      frames.push_back(ring_frame(0, other, TILE_REG_INJ_ARM, 1));
+      ring_writes(frames);
+      frames.delete();
+      frames.push_back(ring_frame(1, other, TILE_REG_INJ_BIT, 0));
+      frames.push_back(ring_frame(1, other, TILE_REG_INJ_ENTRY, 0));
+      frames.push_back(ring_frame(1, other, TILE_REG_INJ_ARM, 0));
+      ring_reads(frames, values);
+      expect_value($sformatf("%s: tile %0d INJ_BIT written while armed", what, other), values[0], tile_code[other]);
+      expect_value($sformatf("%s: tile %0d INJ_ENTRY written while armed", what, other), values[1], entry[other]);
+      expect_value($sformatf("%s: tile %0d INJ_ARM armed again", what, other), values[2], 1);
+    end
+
+    void'(add_block(block));
+    void'(add_blocks(1));
+    wait_drained(what);
+    wait_cycles(300);
+    frames.delete();
+    for (int t = 0; t < TILES; t++) begin
+      frames.push_back(ring_frame(1, t, TILE_REG_INJ_ARM, 0));
+      frames.push_back(ring_frame(1, t, TILE_REG_RES_ERRORS, 0));
+    end
+    ring_reads(frames, values);
+    foreach (armed[t]) begin
+      if (armed[t] && block.rejects != 0) counts[t]++;
+      expect_value($sformatf("%s: tile %0d INJ_ARM after the drain", what, t), values[2 * t], 0);
+      expect_value($sformatf("%s: tile %0d RES_ERRORS", what, t), values[2 * t + 1], counts[t]);
+    end
+  endtask
+
+  // four rounds of the step's code, then one of inert codes
+  task automatic step_rounds(int step, ref int counts[TILES]);
+    entry_kind_t kind;
+    int code;
+    code = FIRST_STEP_CODE + step;
+    foreach (step_kinds[k]) step_kinds[k] = 0;
+    for (int round = 0; round < 4; round++) step_round(code, round, counts);
+    step_round(FIRST_INERT_CODE + 4 * step, 4, counts);
+    for (int k = 0; k < ENTRY_KINDS; k++) begin
+      kind = entry_kind_t'(k);
+      if (step_kinds[k] == 0) fail($sformatf("code %0d changed no entry of kind %s", code, kind.name()));
+      note($sformatf("code %0d changed %0d entries of kind %s", code, step_kinds[k], kind.name()));
     end
   endtask
 
@@ -1332,7 +1437,7 @@ module santolina_conv_tb;
     expect_counters("checksum", 4, 4, 0);
   endtask
 
-  task automatic test_residue();
+  task automatic test_product();
     int counts[TILES];
     int tile;
     int entry;
@@ -1342,10 +1447,12 @@ module santolina_conv_tb;
     int values[$];
     foreach (counts[t]) counts[t] = 0;
     out_mode = OUT_RANDOM;
-    start_run(quick_layer(16));
+    start_run(step_layer(16));
     void'(add_blocks(2));
     wait_drained("before injection");
+    step_rounds(0, counts);
 
+    // flips of product bits
     for (int i = 0; i < 3; i++) begin
       tile = $urandom_range(TILES - 1);
       entry = i == 0 ? BEATS - 1 : int'($urandom_range(BEATS - 1));
@@ -1389,8 +1496,18 @@ module santolina_conv_tb;
     foreach (counts[t]) counts[t]++;
     wait_cycles(300);
 
-    expect_residue_errors("residue", counts);
-    expect_counters("residue", 0, 4, 0);
+    expect_residue_errors("product", counts);
+    expect_counters("product", 0, 8, 0);
+  endtask
+
+  task automatic test_step(int step);
+    int counts[TILES];
+    foreach (counts[t]) counts[t] = 0;
+    out_mode = OUT_RANDOM;
+    start_run(step_layer(16));
+    step_rounds(step, counts);
+    expect_residue_errors($sformatf("code %0d", FIRST_STEP_CODE + step), counts);
+    expect_counters($sformatf("code %0d", FIRST_STEP_CODE + step), 0, 4, 0);
   endtask
 
   task automatic test_reject_busy();
@@ -1836,14 +1953,6 @@ module santolina_conv_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "params") begin
-      test_params();
-      run_ended = 1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
     if (test_name == "checksum") begin
       test_checksum();
       run_ended = 1;
@@ -1852,8 +1961,32 @@ module santolina_conv_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "residue") begin
-      test_residue();
+    if (test_name == "product") begin
+      test_product();
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "shift") begin
+      test_step(1);
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "zero_point") begin
+      test_step(2);
+      run_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "clamp") begin
+      test_step(3);
       run_ended = 1;
     end
   end
@@ -1878,6 +2011,7 @@ module santolina_conv_tb;
     wait (run_started);
     if (test_name == "layer") begin
       test_layer();
+      test_params();
       run_ended = 1;
     end
   end
@@ -1900,8 +2034,8 @@ module santolina_conv_tb;
 
   initial begin
     wait (run_started);
-    if (!(test_name inside {"workload", "stalls", "params", "checksum", "residue", "reject_busy", "fault", "layer",
-                            "counters", "resets"})) begin
+    if (!(test_name inside {"workload", "stalls", "checksum", "product", "shift", "zero_point", "clamp", "reject_busy",
+                            "fault", "layer", "counters", "resets"})) begin
       fail({"no test named ", test_name});
       run_ended = 1;
     end

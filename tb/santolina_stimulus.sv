@@ -5,6 +5,17 @@ package santolina_stimulus;
 
   localparam int JUNK_TILE = 13;
 
+  // what an output entry takes through the requantizer's last steps
+  typedef enum int {
+    ENTRY_IN_RANGE,
+    ENTRY_HIGH,
+    ENTRY_LOW,
+    ENTRY_FLOOR,
+    ENTRY_NO_SHIFT
+  } entry_kind_t;
+
+  localparam int ENTRY_KINDS = 5;
+
   typedef enum int {
     BEAT_TILE,
     BEAT_CHECKSUM,
@@ -80,6 +91,25 @@ package santolina_stimulus;
         int unsigned multiplier;
         multiplier = $urandom_range(255, 1) << 8;
         channel[c] = make_params(multiplier, typical_shift(multiplier), 0, 0);
+      end
+    endfunction
+
+    // in every tile a channel without shift, one with ReLU, one scaled up so
+    // that most results clamp, and an ordinary one, rotated from tile to tile
+    function void randomize_steps();
+      foreach (channel[c]) begin
+        int unsigned multiplier;
+        multiplier = $urandom_range(255, 1) << 8;
+        channel[c] = make_params(multiplier, typical_shift(multiplier), random_signed(-40, 40), 0);
+        case ((c + c / TILE_CHANNELS) % TILE_CHANNELS)
+          0: begin
+            channel[c].multiplier = 1;
+            channel[c].shift = 0;
+          end
+          1: channel[c].relu = 1;
+          2: channel[c].shift = channel[c].shift > 3 ? channel[c].shift - 3 : 0;
+          default: ;
+        endcase
       end
     endfunction
 
@@ -216,6 +246,40 @@ package santolina_stimulus;
       if (record.activation[set * SLOTS][8*input_index +: 8] == 8'h00)
         record.activation[set * SLOTS][8*input_index +: 8] = 8'h35;
       record.evaluated = 0;
+    endfunction
+
+    // one input of 1 or -1 in each set keeps the slot's results in range even without a shift
+    function void quiet_slot(int slot);
+      for (int set = 0; set < record.sets; set++) begin
+        record.activation[set * SLOTS + slot] = '0;
+        record.activation[set * SLOTS + slot][8*$urandom_range(INPUTS - 1) +: 8] = $urandom_range(1) ? 8'h01 : 8'hff;
+      end
+      record.evaluated = 0;
+    endfunction
+
+    function entry_kind_t entry_kind(int tile, int entry);
+      channel_params_t params;
+      longint sum;
+      int channel;
+      channel = TILE_CHANNELS * tile + entry % TILE_CHANNELS;
+      params = record.params[channel];
+      record.evaluate();
+      sum = requantize_shift(requantize_product(record.accumulator[channel][entry / TILE_CHANNELS], params.multiplier),
+                             params.shift) + longint'(params.zero);
+      if (params.relu && sum < longint'(params.zero)) return ENTRY_FLOOR;
+      if (sum > 127) return ENTRY_HIGH;
+      if (sum < -128) return ENTRY_LOW;
+      if (params.shift == 0) return ENTRY_NO_SHIFT;
+      return ENTRY_IN_RANGE;
+    endfunction
+
+    // a random entry of the tile of the given kind, or of the next kind that the tile has
+    function int pick_entry(int tile, entry_kind_t kind);
+      int found[$];
+      for (int i = 0; i < ENTRY_KINDS && found.size() == 0; i++)
+        for (int entry = 0; entry < 4 * SLOTS; entry++)
+          if (entry_kind(tile, entry) == entry_kind_t'((int'(kind) + i) % ENTRY_KINDS)) found.push_back(entry);
+      return found[$urandom_range(found.size() - 1)];
     endfunction
 
     function logic [WGT_DATA_W-1:0] weight_data(int index, int attempt);

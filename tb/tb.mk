@@ -1,5 +1,5 @@
-BENCH_RUNS := +test=workload +test=stalls +test=params +test=checksum +test=residue \
-              +test=reject_busy +test=fault +test=layer +test=counters +test=resets
+BENCH_RUNS := +test=workload +test=stalls +test=checksum +test=product +test=shift +test=zero_point \
+              +test=clamp +test=reject_busy +test=fault +test=layer +test=counters +test=resets
 
 BENCH_TOP := santolina_conv_tb
 BENCH_DIR := $(BUILD)/bench
@@ -30,7 +30,7 @@ bench: $(BENCH_BINARY)
 	for run in $(BENCH_RUNS); do \
 	  name=$${run#+test=}; log=$(BENCH_DIR)/$$name.log; \
 	  start=$$(date +%s%N); \
-	  ./$(BENCH_BINARY) $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(abspath $(BENCH_BINARY)) $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  code=$$?; \
 	  milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
