@@ -1,6 +1,7 @@
 include = "signoff/conv_tile.limits.toml"
-design = "designs/conv_tile.json"
+design = "designs/release_1_0/conv_tile.json"
 
+# release 1.0: the layout flow's database, built from release 1.0's sources
 [files]
 synth = "build/conv_tile/synth/conv_tile.v"
 def = "build/conv_tile/final/conv_tile.def"

@@ -1,7 +1,8 @@
 include = ["signoff/santolina_conv.limits.toml", "flow/santolina_conv/power_sources.toml"]
-design = "designs/santolina_conv.json"
+design = "designs/release_1_0/santolina_conv.json"
 patience = 4
 
+# release 1.0: the layout flow's database with release 1.0's tile
 [files]
 synth = "build/santolina_conv/synth/santolina_conv.v"
 def = "build/santolina_conv/final/santolina_conv.def"
@@ -20,6 +21,7 @@ name = "conv_tile"
 lef = "build/conv_tile/final/conv_tile.lef"
 gds = "build/conv_tile/final/conv_tile.gds"
 lib = { slow = "build/conv_tile/final/conv_tile_slow.lib", typical = "build/conv_tile/final/conv_tile_typical.lib", fast = "build/conv_tile/final/conv_tile_fast.lib" }
+report = "build/signoff/release_1_0/conv_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

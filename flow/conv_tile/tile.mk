@@ -8,7 +8,8 @@ TILE_RESULTS := $(TILE_BUILD)/results/asap7/conv_tile/base
 TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_LOGS := $(TILE_BUILD)/logs/stages
 
-TILE_RTL := rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+# the flow builds release 1.0's database from release 1.0's RTL (eco/sources.mk)
+TILE_RTL := $(addprefix $(FROZEN_SOURCES)/,rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)))
 TILE_SDC := constraints/conv_tile_func.sdc
 TILE_SDC_FILES := constraints/conv_tile_func.sdc constraints/conv_tile_shift.sdc
 TILE_NETLIST := $(TILE_BUILD)/synth/conv_tile.v
@@ -37,6 +38,7 @@ $(TILE_STAMPS)/%.sum: FORCE
 
 FORCE:
 
+$(TILE_STAMPS)/synth.sum: $(TILE_RTL)
 $(TILE_STAMPS)/floorplan.sum: $(TILE_NETLIST)
 $(TILE_STAMPS)/place_skip_io.sum: $(TILE_RESULTS)/2_floorplan.odb
 $(TILE_STAMPS)/place_pins.sum: $(TILE_RESULTS)/3_1_place_gp_skip_io.odb
