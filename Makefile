@@ -3,8 +3,10 @@
 BUILD := build
 
 include tools/tools.mk
+include eco/sources.mk
 include flow/conv_tile/tile.mk
 include flow/santolina_conv/top.mk
+include eco/eco.mk
 include flow/common/handoff.mk
 include tests/tests.mk
 include tests/layout_checks.mk
@@ -14,6 +16,11 @@ include model/protocol/model.mk
 
 LEVELS := conv_tile santolina_conv
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+
+# release 1.1 is release 1.0's layout with the requantizer ECO on the tile
+# (eco/); signoff/LEVEL.toml are release 1.0's configurations, and
+# signoff/LEVEL_eco.toml release 1.1's
+RELEASE_CONFIGS := $(foreach level,$(LEVELS),signoff/$(level)_eco.toml)
 SIGNOFF_JOBS ?= 8
 CHECKS := $(BUILD)/checks
 
@@ -27,17 +34,19 @@ help:
 	@echo "make scan-check-tile  a shift through every chain of the placed tile"
 	@echo "make tile-place  the tile through detailed placement"
 	@echo "make top-place   the top through detailed placement"
-	@echo "make views       both levels to GDS with their hand-off views"
+	@echo "make views       both levels of release 1.0 to GDS, then the ECO of release 1.1, with their hand-off views"
+	@echo "make tile-eco    the requantizer ECO on the routed release 1.0 tile, with its views"
 	@echo "make handoff     views, plain SDC and slicing script of both levels in build/handoff/"
-	@echo "make signoff     both levels rebuilt, signed off under the release bars, the own checks and the hand-off"
+	@echo "make signoff     release 1.1 rebuilt, both levels signed off under the release bars, the own checks and the hand-off"
+	@echo "make signoff-1.0 release 1.0 rebuilt and both levels signed off under the release bars"
 
 lock:
 	signoff lock
 
-# testbench and design checks of both levels, from the sources alone
+# testbench and design checks of both levels of the release, from the sources alone
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECKS)/$$level.function || exit 1; \
+	  signoff run signoff/$${level}_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECKS)/$$level.function || exit 1; \
 	done
 
 # constraints and taps of each level before routing
@@ -55,6 +64,7 @@ test: lock function reset-check tile-place tile-check scan-check-tile tile-equiv
 views:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-final top-views-final
+	$(MAKE) --no-print-directory tile-eco top-eco
 
 # every level rebuilt to GDS, the full sign-off of each, tile first since
 # the top's run asks for the tile's, then the project's own checks and the
@@ -62,16 +72,28 @@ views:
 # release bars compare the main figures with runs/signoff.csv, so a layout
 # that moves them is first signed off with SIGNOFF_FLAGS=--record, which
 # writes that file.
-OWN_CHECKS := reset-check tile-equivalence top-equivalence top-scan-check scan-check-tile scan-check-top \
-	layout-checks flat-timing handoff handoff-check
+OWN_CHECKS := release-1.0-check reset-check tile-equivalence top-equivalence top-scan-check scan-check-tile scan-check-tile-eco \
+	scan-check-top layout-checks flat-timing handoff handoff-check
 SIGNOFF_FLAGS ?= --release
 
 signoff: views
 	@status=0; \
-	signoff run signoff/conv_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/conv_tile || status=1; \
-	signoff run signoff/santolina_conv.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/santolina_conv || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# release 1.0 as it was signed off, from its own databases and sources; its
+# runs go to build/signoff/release_1_0/, where the top's configuration finds
+# the tile's
+.PHONY: signoff-1.0
+signoff-1.0: views
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release_1_0/$$level || status=1; \
 	done; \
 	exit $$status
 

@@ -78,13 +78,24 @@ scan-check-tile: $(TILE_RESULTS)/3_place.odb
 
 # the routed top with the routed tile's netlist under each instance: the last
 # chain of every tile and the top's last chain on ring_clk
+# the routed tile of release 1.1, with the ECO's nine flops in its chains
+SCAN_TILE_ECO_BUILD := $(TESTS_BUILD)/scan/conv_tile_eco
+
+.PHONY: scan-check-tile-eco
+scan-check-tile-eco: $(TILE_ECO_RESULTS)/6_final.odb
+	@mkdir -p $(SCAN_TILE_ECO_BUILD)
+	@DATABASE=$< NETLIST=$(SCAN_TILE_ECO_BUILD)/conv_tile.v REMOVED_PORTS= \
+	  $(call layout_script,flow/common/write_netlist.tcl) > $(SCAN_TILE_ECO_BUILD)/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_TILE_ECO_BUILD)/netlist.log; exit 1; }
+	$(call scan_flush,$(SCAN_TILE_ECO_BUILD)/flush,$(TILE),$(SCAN_TILE_ECO_BUILD)/conv_tile.v,$(SCAN_TILE_CLOCKS))
+
 SCAN_TOP_BUILD := $(TESTS_BUILD)/scan/santolina_conv
 SCAN_TOP_CLOCKS := ring_clk=11-143/12,160 clk=others
 
 .PHONY: scan-check-top
-scan-check-top: $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+scan-check-top: $(TILE_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(SCAN_TOP_BUILD)
-	@DATABASE=$(TILE_RESULTS)/6_final.odb NETLIST=$(SCAN_TOP_BUILD)/conv_tile.v REMOVED_PORTS= \
+	@DATABASE=$(TILE_ECO_RESULTS)/6_final.odb NETLIST=$(SCAN_TOP_BUILD)/conv_tile.v REMOVED_PORTS= \
 	  $(call layout_script,flow/common/write_netlist.tcl) > $(SCAN_TOP_BUILD)/tile_netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_TOP_BUILD)/tile_netlist.log; exit 1; }
 	@DATABASE=$(TOP_RESULTS)/6_final.odb NETLIST=$(SCAN_TOP_BUILD)/santolina_conv.v REMOVED_PORTS= \

@@ -8,6 +8,11 @@ HANDOFF_CORNER_slow := SS
 HANDOFF_CORNER_typical := TT
 HANDOFF_CORNER_fast := FF
 
+# release 1.1: the ECO tile, and the top with its views
+HANDOFF_TILE_FINAL := $(TILE_ECO_FINAL)
+HANDOFF_TILE_DATABASE := $(TILE_ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_FINAL := $(TOP_ECO_FINAL)
+
 # constraints with plain port delays, resolved in a session of the level's
 # routed database with its parasitics at the slow corner
 # $(call handoff_sdc_rules,LEVEL,DATABASE,SPEF,LIBS)
@@ -19,8 +24,8 @@ $(BUILD)/$(1)/handoff/$(1)_%.sdc: constraints/$(1)_%.sdc $(2) $(3) $(4) flow/com
 	  || { grep -h 'FAILED\|Error' $$(basename $$@).log || tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
 	@echo "$(1) $$*: $$$$(tail -1 $$(basename $$@).log)"
 endef
-$(eval $(call handoff_sdc_rules,conv_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_FINAL)/conv_tile_slow.spef,$(ASAP7_SS_LIBS)))
-$(eval $(call handoff_sdc_rules,santolina_conv,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/santolina_conv_slow.spef,$(ASAP7_SS_LIBS) $(TILE_FINAL)/conv_tile_slow.lib))
+$(eval $(call handoff_sdc_rules,conv_tile,$(HANDOFF_TILE_DATABASE),$(HANDOFF_TILE_FINAL)/conv_tile_slow.spef,$(ASAP7_SS_LIBS)))
+$(eval $(call handoff_sdc_rules,santolina_conv,$(TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_FINAL)/santolina_conv_slow.spef,$(ASAP7_SS_LIBS) $(HANDOFF_TILE_FINAL)/conv_tile_slow.lib))
 
 # each file as FOLDER_PATH:SOURCE:VIEW:CORNER_OR_MODE
 # $(call handoff_entries,LEVEL,FINAL)
@@ -31,11 +36,11 @@ handoff_entries = $(1)/$(1).gds:$(2)/$(1).gds:gds:- \
   $(foreach corner,slow typical fast,$(1)/$(1)_$(corner).spef:$(2)/$(1)_$(corner).spef:spef:$(HANDOFF_CORNER_$(corner))) \
   $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc:$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc:sdc:$(mode))
 
-HANDOFF_ENTRIES := $(call handoff_entries,conv_tile,$(TILE_FINAL)) \
+HANDOFF_ENTRIES := $(call handoff_entries,conv_tile,$(HANDOFF_TILE_FINAL)) \
   conv_tile/slicing/slicing.tcl:flow/conv_tile/slicing.tcl:slicing_script:- \
   conv_tile/slicing/check_slicing.tcl:scripts/check_slicing.tcl:slicing_check:- \
   conv_tile/slicing/slicing_sites.tsv:$(TILE_RESULTS)/slicing_sites.tsv:slicing_sites:- \
-  $(call handoff_entries,santolina_conv,$(TOP_FINAL))
+  $(call handoff_entries,santolina_conv,$(HANDOFF_TOP_FINAL))
 
 handoff_field = $(word $(2),$(subst :, ,$(1)))
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF)/$(call handoff_field,$(entry),1))
