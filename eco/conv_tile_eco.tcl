@@ -206,7 +206,7 @@ foreach iterm [$expected_n getITerms] {
 if {$moved == 0} {
   error "eco: no compare load on expected_6\[0\]"
 }
-lappend touched $expected_n $compare
+lappend touched $expected_n
 add_cell eco_expected_6_flip XNOR2x1_ASAP7_75t_R $expected_6 [list A $expected_n B $flag_n(check) Y $compare]
 
 global_connect
