@@ -136,5 +136,56 @@ The design was reviewed once more after both levels had passed sign-off, against
    * - D5
      - The tile's injection register flips only the requantizer's product, which the product's residue check always catches first. Nothing at the ports, on the ring or in the field can make the shift-and-rounding residue check fail alone, so that check can never be exercised, and the mutant that disables it survives.
      - medium
-     - None in this release: the RTL is frozen, and the change belongs to a functional revision after release 1.0. It is listed as a weakness of the design in the README.
-     - none; the mutant "shift and rounding residue check disabled" survives and is listed in the testbench's cases
+     - None in release 1.0, whose RTL was frozen. Release 1.1 adds injection codes for each checked step as a functional ECO (the table below).
+     - release 1.1: the runs ``product``, ``shift``, ``zero_point`` and ``clamp``, and the four fault patches of the tile's release 1.1 configuration
+
+Review of the release 1.1 change
+--------------------------------
+
+Before the ECO script was written, the change of release 1.1 (injection into each residue-checked step of the requantizer) was reviewed against the requirements and its plan alone: the specification and interface text, the RTL change by stages, and the cells that the ECO adds with their places and clocks. Each fault was shown with a worked case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan placed eight of the nine flag registers beside registers of a later stage and put each on "the leaf of the same stage next to it". Read as the nearest leaf, a flag of stage 6 sits on the stage 9 clock: with ``INJ_ENTRY`` = 0 and code 46, entry 0 is the first drain after the read-back, the stage 9 clock does not tick while the flag should be taken, no check fails and the block commits. After a drain gap the flag lands on another entry. Read as the right leaf, the leaf gains a long unbudgeted branch.
+     - high
+     - Each flag register sits beside the register of its own stage that lies nearest the flipped register, and takes that register's clock leaf and scan enable, found by name in the ECO script. Only the last flag of each step runs as data to its flip.
+     - the equivalence and rtl checks of the ECO tile, which compare each register's clock and next state with the 1.1 RTL; ``frozen`` (nine new sinks, each on a leaf of its own stage)
+   * - E2
+     - At the ports every code from 0 to 47 looks alike: the block is rejected, ``RES_ERRORS`` rises by one and the replay passes. A decode with codes 44 and 45 swapped passes every port test, and the netlist is proved equal to the wrong RTL.
+     - medium
+     - Four fault patches each disable one residue check, and the run of that check's step must fail. With the decode swapped, disabling the product check would leave the ``product`` run passing, since the shift check catches its code.
+     - the faults check of the tile's release 1.1 configuration (4 of 4)
+   * - E3
+     - If the core read ``INJ_ENTRY`` and ``INJ_BIT`` from the ring node directly, a ring reset while armed would leave the arming live for up to three core cycles with both registers cleared, and could change entry 0 with code 0 or take a half-cleared code.
+     - medium, conditional
+     - No change: the core copies both registers into its own through a clock gate enabled by the synchronized arming, and decodes only that copy. The interface's row states the window.
+     - ``crossings`` (the injection registers' qualified crossing)
+   * - E4
+     - A core reset shortly after a drain was changed, while ``INJ_ARM`` still reads 1, may or may not let the core take the arming again, so ``RES_ERRORS`` can rise by one or two. The interface gave one outcome.
+     - low
+     - The row says that the order is free there.
+     - none; the bench does not reset the core within that window
+   * - E5
+     - Nine more flops with inverting outputs lengthen one chain and invert what leaves it, so any record of the chains from release 1.0 goes stale.
+     - low
+     - The shift check walks the chains from the ECO's netlist rather than from a record: chain 10 holds 453 flops.
+     - ``make scan-check-tile-eco``, and ``scan-check-top`` with the ECO tile
+   * - E6
+     - The interface's column of output bytes was wrong with ReLU (code 46 at r = z = 5 leaves the byte correct) and cannot be seen at the ports. The text promised a reject for codes 48 to 63, and a replay for a block that was already a retry. ``INJ_ARM`` read "until the flip is done". t was undefined at n = 0, the r read by the clamp's checker and the width of ``INJ_BIT`` were not stated, and a changed drain in work dropped after a reject had no outcome.
+     - low
+     - Column dropped and the text corrected: t = p at n = 0, q and l come from the changed t, the clamp and its checker read the same r, ``INJ_BIT`` keeps bits 5 to 0, and the dropped-work case is a row of its own.
+     - none (text)
+   * - E7
+     - The plan gave no hold figure for the new links at the fast corner. The first ECO layout kept 3.2 ps on the scan link from ``clamp_flip_8`` into ``clamp_flip_9``, whose stage 9 leaf takes the clock about 30 ps after stage 8's.
+     - low
+     - A ``BUFx2`` on that scan link, placed by the script: 5.2 ps, the release 1.0 figure.
+     - the tile's hold slack at sign-off, and its goal of at least +3.1 ps
+
