@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Santolina-CONV is delivered as one hardened partition, ``santolina_conv``: an L-shaped block in ASAP7 that runs at 1.06 GHz (943 ps) and contains twelve placed copies of the hardened tile ``conv_tile``. The accelerator places four partitions, each with its notch against its own weight-buffer partition. Ports, frames and registers are defined in the interface document (Santolina-CONV interface). Figures in this note come from the release run ``release-1.0`` (runs/index.rst), whose figures runs/signoff.csv records, unless another run is named.
+Santolina-CONV is delivered as one hardened partition, ``santolina_conv``: an L-shaped block in ASAP7 that runs at 1.06 GHz (943 ps) and contains twelve placed copies of the hardened tile ``conv_tile``. The accelerator places four partitions, each with its notch against its own weight-buffer partition. Ports, frames and registers are defined in the interface document (Santolina-CONV interface). Figures in this note come from the release run ``release-1.0`` (runs/index.rst), whose figures runs/signoff.csv records, unless another run is named. Release 1.1 changes only the inside of the tile's requantizer (run record Requantizer ECO of release 1.1): the tile's pins, abstract and outline are release 1.0's byte for byte, its Liberty is written again from the ECO layout, and the partition's DEF, netlist, abstract and parasitics are release 1.0's byte for byte. Its sign-off and flat-timing figures equal release 1.0's except where ``release-1.1`` gives others: the tile's setup slack (+13.6 ps) and hold slack (+5.2 ps), flat ``func`` setup at SS (+8.0 ps), and 28 more cells in each tile.
 
 .. image:: pictures/santolina_conv_floorplan.png
    :width: 480
@@ -383,5 +383,4 @@ Open items are those of the README.
 
 - The tile's setup margin is thin: +14.1 ps at sign-off and +3.3 ps in the flow's own report, and it moved by 15 to 20 ps between otherwise equal layouts.
 - Flat timing of the partition runs in OpenSTA. The place-and-route tool's timer takes the inputs of each full adder as switching together in the flat design but not in the tile alone, which adds 8 to 9 ps to each adder. It read -6.3 ps on a path inside ``u_tile_9`` that OpenSTA reads as +8.6 ps.
-- The residue check of the requantizer's shift and rounding stage cannot be tripped by the injection, which flips the product, and the product check always catches that first. Nothing at the ports can make the shift stage alone fail.
 - A capture cycle is not a timed mode (see Test).

@@ -77,7 +77,7 @@ A correct requantizer never fails a residue check, so each tile can change one d
      - none
      - none
 
-Inverting bit 0 changes a value by one, and so changes its residue, so each code fails its checks for every operand. The change rides with the drain through the requantizer's stages, so a later drain or arming cannot move it to another entry.
+Inverting bit 0 changes a value by one and so changes its residue, and it turns a predicted residue into a value that the computed residue does not equal, so each code fails its checks for every operand. The change rides with the drain through the requantizer's stages, so a later drain or arming cannot move it to another entry.
 
 Block schedule
 --------------
