@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds injection into each residue-checked step of the tile's requantizer. ``INJ_BIT`` codes 44 to 47 make the product, shift, zero-point or clamp check fail alone, and codes 48 to 63 change nothing (interface document, Injection). Release 1.0 could inject only into the product, which the product and shift checks catch together, so no check could be made to fail alone and the zero-point and clamp checks could not be made to fail at all, in the field or on the bench.
+
+The change is a functional ECO on release 1.0's routed tile: 28 cells added beside their loads (nine scan flops, their decode, five inverters, a hold buffer and four XNOR flips), 56 nets routed again, and no release 1.0 cell moved, removed or resized (run record Requantizer ECO of release 1.1). The tile's pins, abstract and outline are unchanged, so the top keeps release 1.0's layout, with its GDS merged again and its Liberty written again with the ECO tile. Its figures come from commit 837c032, built and signed off from a clean checkout in the run ``release-1.1`` (runs/index.rst).
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Result
+     - Run
+   * - SIGNOFF PASS at tile and top from one clean run
+     - SIGNOFF PASS at both levels under the release bars: ``conv_tile`` 30 checks, ``santolina_conv`` 30 checks
+     - ``release-1.1``
+   * - the slicing check on the routed tile
+     - 2,558 of 2,558 sliced flops within 1 um of their sites
+     - ``release-1.1``
+   * - block time of the sustained workload at K = 576, S = 18
+     - 1,386 cycles against 1,395
+     - the bench check of ``release-1.1`` (``+test=workload``)
+   * - check verdict after the block's last accumulate
+     - 26 cycles against 27
+     - the bench check of ``release-1.1`` (``+test=checksum``)
+   * - the ECO's own goals: no release 1.0 cell moved or removed, at most 40 cells added, setup and hold within 2 ps of release 1.0
+     - 0 moved, 0 removed, 28 added; setup +13.6 ps against +14.1, hold +5.2 ps against +5.1
+     - the tile's sign-off in ``release-1.1``
+   * - each residue check tripped alone
+     - each of four fault patches, which disable one check each, fails its own step's run and no other
+     - the faults check of the tile in ``release-1.1``
+
+Changes
+~~~~~~~
+
+- Requantizer: nine one-bit stage registers carry codes 44 to 47 with the drain, and flip the product check's predicted residue, bit 0 of the rounding sum, bit 0 of the zero-point sum or bit 0 of the clamp check's copy of the result.
+- Testbench: runs ``product``, ``shift``, ``zero_point`` and ``clamp`` in place of ``residue``, and ``params`` folded into ``layer``, which keeps twelve runs. Four fault patches in tests/faults/ are checked by the sign-off command.
+- Flow: eco/residue_injection.patch holds the change, and make takes it back on a copy from which the layout flow rebuilds release 1.0's databases. ``make tile-eco`` runs the ECO on the tile, ``make top-eco`` the top's GDS and views, and ``make release-1.0-check`` holds the rebuilt release 1.0 views to the hashes of its release run.
+- Sign-off: signoff/conv_tile_eco.toml and signoff/santolina_conv_eco.toml are release 1.1's configurations, the tile's with a ``[frozen]`` table against release 1.0's database and the ECO's own goals; signoff/conv_tile.toml and signoff/santolina_conv.toml stay release 1.0's.
+
+Not run
+~~~~~~~
+
+- ``make signoff-1.0``, which signs off release 1.0 again from its own sources, was not run for this release; ``make release-1.0-check`` shows that its views are rebuilt byte for byte, GDS aside.
+- The top's release 1.1 configuration has no ``[frozen]`` table, since the sign-off command refuses a start that is the final layout itself (README, Closed and open).
+- What release 1.0 did not run, below, is still not run.
+
 Release 1.0
 -----------
 
@@ -15,7 +65,7 @@ The release holds:
 - the specification, the interface, the integration notes and the design review in doc/.
 
 Exit criteria
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +89,7 @@ Exit criteria
 The same run passed every own check: the four-state reset simulation, the equivalence of the placed tile and of the synthesized top with the RTL, the chain walk of the top, a shift through every chain of the placed tile and of the routed top with the routed tiles, the utilization, channel, SLVT and layer checks, flat timing of the hierarchy in both modes at SS and FF, and the hand-off folder with the check of its constraints in OpenSTA.
 
 Changes since the first sign-off
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's sign-off configuration lists no register as retimed. Synthesis names the sequencer's eight one-bit issue registers after the top's wires that they drive, which is how the rtl check reads them (run record Closure of the top level).
 - The top's row under the notch's south weight pins stops at the notch's west edge. Its top rail could get no via under the pins, and the static drop on VDD had reached 2.34% there.
@@ -50,7 +100,7 @@ Changes since the first sign-off
 - The outline is a goal of the locked limits.
 
 Not run
--------
+~~~~~~~
 
 - Capture cycles (``scan_en`` low with ``test_mode`` high) are not a timed mode, and no ATPG was run.
 - The hand-off constraints hold the port delays of the slow corner only, and their port slacks were compared with sign-off's in ``func`` only.
@@ -59,6 +109,6 @@ Not run
 - Power comes from the activity of the bench's workload in a simulation without delays, so glitch power is not counted.
 
 Open items
-----------
+~~~~~~~~~~
 
-Nothing stands in signoff/pending. The known limits and weaknesses are those of the README, section Closed and open.
+Nothing stood in signoff/pending. The known limits and weaknesses of the current release are those of the README, section Closed and open.

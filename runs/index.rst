@@ -281,6 +281,50 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - as ``release-record``
      - 
+   * - ``eco-trial-1``
+     - working tree before 2a34113: flags beside the registers that they flip
+     - ``conv_tile``
+     - ECO routed, not signed off
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - 20,815
+   * - ``eco-trial-2``
+     - working tree before 2a34113: flags beside a register of their own stage, no hold buffer
+     - ``conv_tile``
+     - ECO to GDS and views, sign-off without the function checks
+     - +13.6 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 3,641.1
+     - 20,815
+   * - ``eco-trial-3``
+     - 2a34113, on the build of ``release-1.0``'s databases
+     - ``conv_tile``
+     - ECO to GDS and views, sign-off without the function checks, then the tile's full sign-off under the release bars (SIGNOFF PASS, 30 checks), and the own checks release-1.0-check, scan-check-tile-eco, scan-check-top, layout-checks, flat-timing, handoff and handoff-check
+     - +13.6 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 3,641.2
+     - 20,816
+   * - ``release-1.1``
+     - 837c032, ``make signoff`` from a clean checkout, release bars
+     - both
+     - release 1.0's databases rebuilt, the ECO, GDS and views, full sign-off of both levels of release 1.1 under the release bars, every own check, hand-off folder
+     - +13.6 tile, +56.9 top (sign-off)
+     - 0
+     - +5.2 tile, +8.9 top (sign-off)
+     - 0
+     - 0
+     - 3,641.2 tile, 5,874.4 top
+     - 20,816 tile, 38,737 top
 
 Records of the runs that decided something:
 
@@ -294,6 +338,8 @@ Records of the runs that decided something:
 - the final report of ``tile-pass-3`` against sign-off, and trial layouts of the tile: :doc:`conv_tile_timing_correlation`
 - ``top-pass-3`` to ``top-row-cut``, and ``release-record``: :doc:`santolina_conv_closure`
 - ``release-1.0``: :doc:`release_1_0`
+- ``eco-trial-1`` to ``eco-trial-3``: :doc:`conv_tile_eco`
+- ``release-1.1``: :doc:`release_1_1`
 - the hand-off constraints against sign-off's port slacks: :doc:`handoff_sdc`
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 
