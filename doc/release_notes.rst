@@ -47,7 +47,7 @@ Changes
 Not run
 ~~~~~~~
 
-- ``make signoff-1.0``, which signs off release 1.0 again from its own sources, was not run for this release; ``make release-1.0-check`` shows that its views are rebuilt byte for byte, GDS aside.
+- Release 1.0 stays buildable and signable: ``make release-1.0-check`` finds its rebuilt views equal to the ``release-1.0`` run's, GDS aside, and ``make signoff-1.0`` on the build of ``release-1.1`` gave SIGNOFF PASS at both levels under the release bars again (run ``signoff-1.0``).
 - The top's release 1.1 configuration has no ``[frozen]`` table, since the sign-off command refuses a start that is the final layout itself (README, Closed and open).
 - What release 1.0 did not run, below, is still not run.
 

@@ -325,6 +325,17 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - 3,641.2 tile, 5,874.4 top
      - 20,816 tile, 38,737 top
+   * - ``signoff-1.0``
+     - 837c032, ``make signoff-1.0`` on the build of ``release-1.1``
+     - both
+     - release 1.0's databases and sources signed off again under the release bars (SIGNOFF PASS, 28 and 30 checks)
+     - +14.1 tile, +56.9 top (sign-off)
+     - 0
+     - +5.1 tile, +8.9 top (sign-off)
+     - 0
+     - 0
+     - as ``release-1.0``
+     - 
 
 Records of the runs that decided something:
 
@@ -339,7 +350,7 @@ Records of the runs that decided something:
 - ``top-pass-3`` to ``top-row-cut``, and ``release-record``: :doc:`santolina_conv_closure`
 - ``release-1.0``: :doc:`release_1_0`
 - ``eco-trial-1`` to ``eco-trial-3``: :doc:`conv_tile_eco`
-- ``release-1.1``: :doc:`release_1_1`
+- ``release-1.1`` and ``signoff-1.0``: :doc:`release_1_1`
 - the hand-off constraints against sign-off's port slacks: :doc:`handoff_sdc`
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 

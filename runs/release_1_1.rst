@@ -103,4 +103,16 @@ The equivalence of release 1.0's placed tile and of the synthesized top with the
 Not run
 -------
 
-``make signoff-1.0`` was not run: release 1.0 is rebuilt here only as far as its views, which ``release-1.0-check`` finds equal to the ``release-1.0`` run's. What release 1.0's record lists as not run stays not run.
+What release 1.0's record lists as not run stays not run.
+
+Release 1.0 again
+-----------------
+
+``signoff-1.0`` ran ``make signoff-1.0`` on the same build after ``release-1.1`` (2,971 s, exit status 0). It signs off release 1.0's databases with release 1.0's configurations, design files and testbench, all read from the copy with the change taken back:
+
+::
+
+    SIGNOFF PASS conv_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS santolina_conv: 30 passed; not applicable: frozen, antenna, rebuilt, faults
