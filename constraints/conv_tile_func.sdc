@@ -1,7 +1,10 @@
 # times in ps, capacitance in fF
 
-# core clock
+# core clock: 943 ps, or the speed grade's period in ps from CLK_PERIOD_PS
 set clk_period 943
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -41,6 +44,15 @@ set_input_delay {*}$core_clock -max $core_outside $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max $core_outside $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# enables of the weight-buffer and activation clock gates. a gate sees the
+# clock about 160 ps before its registers, and the top delivers these inputs
+# early, so a speed grade that sets TILE_GATE_OUTSIDE_PCT leaves the top only
+# that share of the period on them
+if {[info exists ::env(TILE_GATE_OUTSIDE_PCT)]} {
+  set gate_outside [expr {$::env(TILE_GATE_OUTSIDE_PCT) / 100.0 * $clk_period}]
+  set_input_delay {*}$core_clock -max $gate_outside [get_ports {act_valid wgt_valid wgt_wsel}]
+}
 
 # scan chains on the core clock, all but the last
 set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]

@@ -1,5 +1,9 @@
-# core clock
-create_clock -name clk -period 943 [get_ports clk]
+# core clock: 943 ps, or the speed grade's period in ps from CLK_PERIOD_PS
+set clk_period 943
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -56,7 +60,7 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 # scan chains
 # scan_in is static in functional mode and reaches the tiles' chains without
 # a register, so it is bounded like an asynchronous input to one core period
-set_max_delay -ignore_clock_latency 943 -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_in*]
 # no hold check on static scan data
 set_false_path -hold -from [get_ports scan_in*]
 
@@ -64,7 +68,7 @@ set_false_path -hold -from [get_ports scan_in*]
 # each reset asserts at any time, gates its domain's control outputs at once
 # and releases through its synchronizer, so it is bounded to one period of
 # its own clock, output delay included
-set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # the same for the ring reset
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 # no hold check on an asynchronous assertion
@@ -73,9 +77,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # crossings between clk and ring_clk
 # the clocks are asynchronous and every crossing ends in a two-flop
 # synchronizer or in data held behind one, so it is bounded to one core period
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound from the ring into the core
-set_max_delay -ignore_clock_latency 943 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # nor from the ring into the core

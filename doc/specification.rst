@@ -264,7 +264,7 @@ Clocks, resets and modes
      - Uncertainty (setup, hold)
    * - ``clk``
      - ``func``
-     - 0.943 ns
+     - 0.943 ns (0.8695 ns in the 1.15 GHz grade)
      - 28 ps, 8 ps
    * - ``clk``
      - ``shift``
@@ -328,3 +328,75 @@ Port budgets come from the requirements: weights 330 ps outside the block, activ
 Tile ports are registered on both sides, so each crossing between the top and a tile has one full period for the top's wire: the tile's SDC gives inputs 70% of the period outside the tile and outputs 70%, which leaves 30% inside for the load enable and the clock-to-output.
 
 The static IR drop of 3% per rail is shared as 1% inside a tile and 2% in the top. The top's M8 and M9 mesh is fed at bump sites about 50 um apart for each rail.
+
+1.15 GHz speed grade
+--------------------
+
+The 1.15 GHz grade is release 1.1's design closed at a core period of 869.5 ps, 73.5 ps shorter than the 943 ps of the 1.06 GHz grade. Function, RTL, ring register map, scan chains and clock gating are those of release 1.1, and both levels keep release 1.1's outline, pins and pin order, so an SoC floorplan built for release 1.1 takes the grade unchanged. Uncertainty, derates, corners and the top's external port delays in picoseconds are the same in both grades, and scan shift and the ring stay at 100 MHz. The constraints take the period from the variable ``CLK_PERIOD_PS`` (943 ps when it is not set), so both grades read the same files.
+
+Timing of release 1.1 at 869.5 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed tile and top were timed at 869.5 ps at the slow corner, with the layout flow's extracted wires and the final report's settings (``scripts/timing_classes.tcl``). Each failing setup endpoint is counted in the class that its endpoint, or for a port path its port, belongs to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Failing endpoints
+     - Worst slack (ps)
+     - Planned fix
+   * - ``conv_tile``
+     - requantizer residue logic (``offset_sum_9`` to ``sum_residue_10``)
+     - 47
+     - -65.8
+     - synthesis and repair at the new period, SLVT within the 25% share
+   * - ``conv_tile``
+     - products into the adder trees
+     - 89
+     - -61.3
+     - as the requantizer
+   * - ``conv_tile``
+     - accumulate adders and bank read muxes
+     - 22
+     - -15.1
+     - as the requantizer
+   * - ``conv_tile``
+     - slot sum
+     - 1
+     - -12.1
+     - as the requantizer
+   * - ``conv_tile``
+     - tile ports under their budget (clock-gate enables)
+     - 2
+     - -9.4
+     - port budget of the gate enables rederived below
+   * - ``santolina_conv``
+     - top ports (activation stream into its input buffer)
+     - 99
+     - -23.1
+     - timing-driven placement of the top at the new period
+   * - ``santolina_conv``
+     - checksum lane
+     - 1
+     - -3.4
+     - as the top ports
+   * - ``santolina_conv``
+     - distribution and spine, paths into the tiles, slot sums across the L, verdict unit, output collector
+     - 0
+     - +10.3 or better
+     - none
+
+In the two largest tile classes the launching registers sit behind clock gates whose branches reach them about 50 to 65 ps after the capturing registers, and the adder chains were mapped for 943 ps. Both are settled by a new layout from synthesis on: no path in the table is deeper than a layout at the new period can close, so the RTL is unchanged.
+
+Port budgets
+~~~~~~~~~~~~
+
+Tile inputs and outputs keep 70% of the period outside the tile, so the budgets follow the period: 608.7 ps outside and 260.9 ps inside. The exception is the three inputs that enable clock gates (``act_valid``, ``wgt_valid``, ``wgt_wsel``). A gate sees the clock about 160 ps before the mean arrival at the registers, so of the 260.9 ps inside, the enable path and the gate's setup have about 100 ps, and it missed by 9.8 ps on the first layout of the grade. The top delivers these three inputs early: on release 1.1's top timed at 869.5 ps, their worst slack into the tiles is +84.0 ps (``wgt_wsel``), +176.9 ps (``act_valid``) and +218.4 ps (``wgt_valid``). In the grade they therefore leave 60% of the period to the top (521.7 ps) and 347.8 ps to the tile, which the tile's constraints take from ``TILE_GATE_OUTSIDE_PCT``. The top's external port delays are fixed in picoseconds by the requirements and do not move.
+
+Cycle bounds
+~~~~~~~~~~~~
+
+No pipeline stage moves, so the block time and the verdict keep their cycle counts: 1,386 cycles for a block at S = 18 and K = 576 (bound 1,395) and a verdict 26 cycles after the last accumulate (bound 27).
+
