@@ -176,3 +176,22 @@ picture-eco: $(TILE_ECO_FINAL)/conv_tile.def
 release-1.0-check:
 	@sha256sum --check --strict --quiet runs/release_1_0.sha256 \
 	  && echo "release-1.0-check: $$(wc -l < runs/release_1_0.sha256) files equal release 1.0's"
+
+# release 1.1's views as rebuilt here, tile and top, against those of the
+# release-1.1 run, GDS aside for the same reason
+.PHONY: release-1.1-check
+release-1.1-check:
+	@sha256sum --check --strict --quiet runs/release_1_1.sha256 \
+	  && echo "release-1.1-check: $$(wc -l < runs/release_1_1.sha256) files equal release 1.1's"
+
+# the routed layouts that the own checks and the hand-off take: release
+# 1.1's, or a speed grade's own where GRADE is set
+ifdef GRADE
+RELEASE_TILE_RESULTS := $(TILE_RESULTS)
+RELEASE_TILE_FINAL := $(TILE_FINAL)
+RELEASE_TOP_FINAL := $(TOP_FINAL)
+else
+RELEASE_TILE_RESULTS := $(TILE_ECO_RESULTS)
+RELEASE_TILE_FINAL := $(TILE_ECO_FINAL)
+RELEASE_TOP_FINAL := $(TOP_ECO_FINAL)
+endif

@@ -132,7 +132,12 @@ if {$stage eq "floorplan"} {
   if {[$core dx] != [$core dy]} {
     fail "core is not square"
   }
-  if {abs([$core dy] - $side) > $row_height} {
+  # a speed grade keeps the rows of the release that it drops into
+  if {[info exists ::env(TILE_ROWS)] && $::env(TILE_ROWS) ne ""} {
+    if {[$core dy] != $::env(TILE_ROWS) * $row_height} {
+      fail [format "core side %.3f um, but the grade keeps %d rows" [expr {double([$core dy]) / $dbu}] $::env(TILE_ROWS)]
+    }
+  } elseif {abs([$core dy] - $side) > $row_height} {
     fail [format "core side %.3f um, but the scan netlist with %s growth at %s needs %.3f um" \
       [expr {double([$core dy]) / $dbu}] $growth $target_utilization [expr {double($side) / $dbu}]]
   }

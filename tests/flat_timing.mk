@@ -27,7 +27,7 @@ $(foreach lib,$(ASAP7_SS_LIBS) $(ASAP7_FF_LIBS),$(if $(findstring _SEQ_,$(notdir
 # the top and its routed views; the tile alone is timed with
 # make flat-timing FLAT_TOP=conv_tile FLAT_INSTANCES=
 FLAT_TOP ?= santolina_conv
-FLAT_TOP_DIR ?= $(BUILD)/$(FLAT_TOP)/eco
+FLAT_TOP_DIR ?= $(if $(filter conv_tile,$(FLAT_TOP)),$(RELEASE_TILE_FINAL),$(RELEASE_TOP_FINAL))
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/$(FLAT_TOP).v
 FLAT_SDC_DIR ?= constraints
 
@@ -38,7 +38,7 @@ flat_top_spef = $(firstword $(wildcard $(FLAT_TOP_DIR)/$(FLAT_TOP)_$(1).spef) \
 
 # the block instances, each with the block's routed netlist and parasitics
 FLAT_BLOCK ?= conv_tile
-FLAT_BLOCK_DIR ?= $(BUILD)/$(FLAT_BLOCK)/eco
+FLAT_BLOCK_DIR ?= $(RELEASE_TILE_FINAL)
 FLAT_INSTANCES ?= $(addprefix u_tile_,0 1 2 3 4 5 6 7 8 9 10 11)
 FLAT_NETLISTS = $(FLAT_TOP_NETLIST) $(if $(FLAT_INSTANCES),$(FLAT_BLOCK_DIR)/$(FLAT_BLOCK).v)
 flat_parts = $(foreach instance,$(FLAT_INSTANCES),$(instance) $(FLAT_BLOCK_DIR)/$(FLAT_BLOCK)_$(1).spef)

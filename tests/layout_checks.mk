@@ -2,9 +2,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 BUILD ?= build
 LAYOUT_CHECKS_BUILD := $(BUILD)/layout_checks
-LAYOUT_CHECK_TILE_DEF ?= $(BUILD)/conv_tile/eco/conv_tile.def
-LAYOUT_CHECK_TOP_DEF ?= $(BUILD)/santolina_conv/eco/santolina_conv.def
-LAYOUT_CHECK_TILE_LEF ?= $(BUILD)/conv_tile/eco/conv_tile.lef
+LAYOUT_CHECK_TILE_DEF ?= $(RELEASE_TILE_FINAL)/conv_tile.def
+LAYOUT_CHECK_TOP_DEF ?= $(RELEASE_TOP_FINAL)/santolina_conv.def
+LAYOUT_CHECK_TILE_LEF ?= $(RELEASE_TILE_FINAL)/conv_tile.lef
 
 .PHONY: layout-checks
 

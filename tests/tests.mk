@@ -76,8 +76,6 @@ scan-check-tile: $(TILE_RESULTS)/3_place.odb
 	  || { tail -20 $(SCAN_TILE_BUILD)/netlist.log; exit 1; }
 	$(call scan_flush,$(SCAN_TILE_BUILD)/flush,$(TILE),$(SCAN_TILE_BUILD)/conv_tile.v,$(SCAN_TILE_CLOCKS))
 
-# the routed top with the routed tile's netlist under each instance: the last
-# chain of every tile and the top's last chain on ring_clk
 # the routed tile of release 1.1, with the ECO's nine flops in its chains
 SCAN_TILE_ECO_BUILD := $(TESTS_BUILD)/scan/conv_tile_eco
 
@@ -89,13 +87,16 @@ scan-check-tile-eco: $(TILE_ECO_RESULTS)/6_final.odb
 	  || { tail -20 $(SCAN_TILE_ECO_BUILD)/netlist.log; exit 1; }
 	$(call scan_flush,$(SCAN_TILE_ECO_BUILD)/flush,$(TILE),$(SCAN_TILE_ECO_BUILD)/conv_tile.v,$(SCAN_TILE_CLOCKS))
 
+# the routed top with the routed tile's netlist under each instance: the last
+# chain of every tile and the top's last chain on ring_clk. the tile is
+# release 1.1's, or a speed grade's own where GRADE is set.
 SCAN_TOP_BUILD := $(TESTS_BUILD)/scan/santolina_conv
 SCAN_TOP_CLOCKS := ring_clk=11-143/12,160 clk=others
 
 .PHONY: scan-check-top
-scan-check-top: $(TILE_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+scan-check-top: $(RELEASE_TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(SCAN_TOP_BUILD)
-	@DATABASE=$(TILE_ECO_RESULTS)/6_final.odb NETLIST=$(SCAN_TOP_BUILD)/conv_tile.v REMOVED_PORTS= \
+	@DATABASE=$(RELEASE_TILE_RESULTS)/6_final.odb NETLIST=$(SCAN_TOP_BUILD)/conv_tile.v REMOVED_PORTS= \
 	  $(call layout_script,flow/common/write_netlist.tcl) > $(SCAN_TOP_BUILD)/tile_netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_TOP_BUILD)/tile_netlist.log; exit 1; }
 	@DATABASE=$(TOP_RESULTS)/6_final.odb NETLIST=$(SCAN_TOP_BUILD)/santolina_conv.v REMOVED_PORTS= \

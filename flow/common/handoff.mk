@@ -8,10 +8,11 @@ HANDOFF_CORNER_slow := SS
 HANDOFF_CORNER_typical := TT
 HANDOFF_CORNER_fast := FF
 
-# release 1.1: the ECO tile, and the top with its views
-HANDOFF_TILE_FINAL := $(TILE_ECO_FINAL)
-HANDOFF_TILE_DATABASE := $(TILE_ECO_RESULTS)/6_final.odb
-HANDOFF_TOP_FINAL := $(TOP_ECO_FINAL)
+# release 1.1: the ECO tile, and the top with its views; a speed grade's own
+# layouts where GRADE is set
+HANDOFF_TILE_FINAL := $(RELEASE_TILE_FINAL)
+HANDOFF_TILE_DATABASE := $(RELEASE_TILE_RESULTS)/6_final.odb
+HANDOFF_TOP_FINAL := $(RELEASE_TOP_FINAL)
 
 # constraints with plain port delays, resolved in a session of the level's
 # routed database with its parasitics at the slow corner

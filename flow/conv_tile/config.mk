@@ -46,12 +46,14 @@ export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/repair.tcl
 # clock tree: the port budgets follow the tree, so timing is repaired only
 # after the hook has read the constraints again. hold inside a tile reads 4 to
 # 6 ps worse in flat timing at the top, and routing took about 5 ps of the
-# margin that repair leaves, hence 10 ps.
+# margin that repair leaves, hence 10 ps. the 1.15 GHz grade sets 8 ps
+# (TILE_HOLD_SLACK_MARGIN): most hold buffers pad scan-chain links, and at
+# 10 ps they filled the outline to 58.35%.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TILE_FLOW_DIR)/clock_gates.tcl
 export TILE_FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = $(or $(TILE_HOLD_SLACK_MARGIN),10)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl

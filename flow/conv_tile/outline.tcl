@@ -26,6 +26,10 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set rows [expr {int(ceil(sqrt($scan_area * $growth / $utilization) / $row_height))}]
+# a speed grade keeps the rows of the release that it drops into
+if {[info exists ::env(TILE_ROWS)] && $::env(TILE_ROWS) ne ""} {
+  set rows $::env(TILE_ROWS)
+}
 set side [expr {$rows * $row_height}]
 set margin $::env(TILE_CORE_MARGIN)
 set die [expr {$side + 2 * $margin}]

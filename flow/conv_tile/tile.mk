@@ -8,8 +8,10 @@ TILE_RESULTS := $(TILE_BUILD)/results/asap7/conv_tile/base
 TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_LOGS := $(TILE_BUILD)/logs/stages
 
-# the flow builds release 1.0's database from release 1.0's RTL (eco/sources.mk)
-TILE_RTL := $(addprefix $(FROZEN_SOURCES)/,rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)))
+# the flow builds release 1.0's database from release 1.0's RTL (eco/sources.mk);
+# a speed grade builds from the present RTL (TILE_SOURCES=.)
+TILE_SOURCES ?= $(FROZEN_SOURCES)
+TILE_RTL := $(addprefix $(TILE_SOURCES)/,rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)))
 TILE_SDC := constraints/conv_tile_func.sdc
 TILE_SDC_FILES := constraints/conv_tile_func.sdc constraints/conv_tile_shift.sdc
 TILE_NETLIST := $(TILE_BUILD)/synth/conv_tile.v
@@ -24,7 +26,14 @@ TILE_FINAL := $(TILE_BUILD)/final
 TILE_CLOCK_MAX_SKEW := 40
 TILE_CLOCK_SLEW_AIM := 30
 TILE_CTS_ARGS := $(call layout_cts_args,$(TILE_CLOCK_MAX_SKEW),$(TILE_CLOCK_SLEW_AIM))
-TILE_LAYOUT_SETTINGS := DONT_USE_CELLS='$(ASAP7_DONT_USE)' CTS_ARGS='$(TILE_CTS_ARGS)'
+TILE_LAYOUT_SETTINGS := WORK_HOME=$(abspath $(TILE_BUILD)) DONT_USE_CELLS='$(ASAP7_DONT_USE)' CTS_ARGS='$(TILE_CTS_ARGS)'
+
+# a speed grade's period (CLK_PERIOD_PS) and gate-input budget
+# (TILE_GATE_OUTSIDE_PCT), both read by the constraints, its hold margin
+# (TILE_HOLD_SLACK_MARGIN), rows (TILE_ROWS) and pins (TILE_PIN_DEF) come
+# from the command line, which hands them to
+# every step; every stage runs again when they change
+TILE_GRADE_SETTINGS := $(CLK_PERIOD_PS) $(TILE_GATE_OUTSIDE_PCT) $(TILE_HOLD_SLACK_MARGIN) $(TILE_ROWS) $(TILE_PIN_DEF)
 
 .PHONY: tile-synth tile-place tile-check tile-equivalence tile-early tile-final tile-views FORCE
 
@@ -33,7 +42,7 @@ TILE_LAYOUT_SETTINGS := DONT_USE_CELLS='$(ASAP7_DONT_USE)' CTS_ARGS='$(TILE_CTS_
 # these differ from the last run
 $(TILE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(TILE_$*_INPUTS); echo "$(TILE_$*_SETTINGS)"; } > $@.new
+	@{ sha256sum $(TILE_$*_INPUTS); echo "$(strip $(TILE_$*_SETTINGS) $(TILE_GRADE_SETTINGS))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -102,7 +111,7 @@ $(TILE_RESULTS)/3_1_place_gp_skip_io.odb: $(TILE_STAMPS)/place_skip_io.sum
 	$(call tile_layout_stage,place_skip_io,do-3_1_place_gp_skip_io,3_1_place_gp_skip_io)
 
 # pins
-TILE_place_pins_INPUTS = $(TILE_RESULTS)/3_1_place_gp_skip_io.odb $(TILE_COMMON_INPUTS) flow/conv_tile/pins.tcl
+TILE_place_pins_INPUTS = $(TILE_RESULTS)/3_1_place_gp_skip_io.odb $(TILE_COMMON_INPUTS) flow/conv_tile/pins.tcl $(TILE_PIN_DEF)
 
 $(TILE_RESULTS)/3_2_place_iop.odb: $(TILE_STAMPS)/place_pins.sum
 	$(call tile_layout_stage,place_pins,do-3_2_place_iop,3_2_place_iop)
