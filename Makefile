@@ -21,7 +21,7 @@ FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 # (eco/); signoff/LEVEL.toml are release 1.0's configurations, and
 # signoff/LEVEL_eco.toml release 1.1's
 RELEASE_CONFIGS := $(foreach level,$(LEVELS),signoff/$(level)_eco.toml)
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 CHECKS := $(BUILD)/checks
 
 .PHONY: help lock function early test
@@ -66,24 +66,69 @@ views:
 	$(MAKE) --no-print-directory top-final top-views-final
 	$(MAKE) --no-print-directory tile-eco top-eco
 
-# every level rebuilt to GDS, the full sign-off of each, tile first since
-# the top's run asks for the tile's, then the project's own checks and the
-# hand-off folder. every step runs and the target fails if any failed. the
-# release bars compare the main figures with runs/signoff.csv, so a layout
-# that moves them is first signed off with SIGNOFF_FLAGS=--record, which
-# writes that file.
-OWN_CHECKS := release-1.0-check reset-check tile-equivalence top-equivalence top-scan-check scan-check-tile scan-check-tile-eco \
-	scan-check-top layout-checks flat-timing handoff handoff-check
-SIGNOFF_FLAGS ?= --release
+# the 1.15 GHz speed grade: release 1.1's RTL laid out again at 869.5 ps in
+# a build folder of its own, inside release 1.1's outline and tile pins. the
+# grade's settings are derived in the specification's section on the grade.
+GRADE_BUILD := $(BUILD)/grade_1150
+GRADE_PERIOD_PS := 869.5
+GRADE_TILE_ROWS := 296
+GRADE_GATE_OUTSIDE_PCT := 60
+GRADE_TILE_HOLD_MARGIN := 8
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) TILE_SOURCES=. \
+	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) TILE_HOLD_SLACK_MARGIN=$(GRADE_TILE_HOLD_MARGIN) \
+	TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspath $(TILE_ECO_FINAL)/conv_tile.def) $(1)
 
-signoff: views
+.PHONY: grade-tile grade-views grade-checks
+grade-tile: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call grade_make,tile-final tile-views)
+
+grade-views: grade-tile
+	$(call grade_make,top-final top-views-final)
+
+# pictures of the grade's routed levels, committed in doc/pictures/
+.PHONY: grade-pictures
+grade-pictures:
+	$(call grade_make,pictures-routed PICTURE_TAG=_1150)
+
+# the own checks of the grade, on its own layouts; each runs and the target
+# fails if any failed
+GRADE_OWN_CHECKS := tile-check tile-equivalence top-equivalence scan-check-tile top-scan-check scan-check-top \
+	layout-checks flat-timing handoff-files handoff-check
+
+grade-checks:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  $(call grade_make,$$check) || { echo "own check $$check of the 1.15 GHz grade: FAIL"; status=1; }; \
 	done; \
+	exit $$status
+
+# every level of both grades rebuilt to GDS, the full sign-off of each, then
+# the project's own checks and the hand-off folders. the two grades are
+# signed off side by side, tiles first since each top's run asks for its
+# tile's. every step runs and the target fails if any failed. the release
+# bars compare the main figures with runs/signoff.csv, so a layout that moves
+# them is first signed off with SIGNOFF_FLAGS=--record, which writes that file.
+OWN_CHECKS := release-1.0-check release-1.1-check reset-check tile-equivalence top-equivalence top-scan-check \
+	scan-check-tile scan-check-tile-eco scan-check-top layout-checks flat-timing handoff handoff-check
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+
+# $(call signoff_pair,CONFIG_1.1,CONFIG_1150,LEVEL)
+signoff_pair = \
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(3) > $(SIGNOFF_LOGS)/$(3).log 2>&1 & first=$$!; \
+	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/grade_1150/$(3) > $(SIGNOFF_LOGS)/$(3)-1150.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/$(3).log $(SIGNOFF_LOGS)/$(3)-1150.log
+
+signoff: views grade-views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(call signoff_pair,signoff/conv_tile_eco.toml,signoff/conv_tile_1150.toml,conv_tile); \
+	$(call signoff_pair,signoff/santolina_conv_eco.toml,signoff/santolina_conv_1150.toml,santolina_conv); \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 # release 1.0 as it was signed off, from its own databases and sources; its
@@ -110,15 +155,18 @@ pictures: tile-place top-place
 	  PICTURE_DEF=$(TOP_BUILD)/def/3_6_place_repair_timing.def PICTURE_PNG=doc/pictures/santolina_conv_placed.png \
 	  openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/common/picture.tcl > $(BUILD)/pictures_top.log 2>&1
 
-# pictures of both routed levels, from the final layouts as they stand
+# pictures of both routed levels, from the final layouts as they stand; a
+# speed grade's carry its tag (PICTURE_TAG=_1150)
+PICTURE_TAG ?=
+
 .PHONY: pictures-routed
 pictures-routed: picture-floorplan
 	mkdir -p doc/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_WIDTH=480 \
-	  PICTURE_DEF=$(TILE_FINAL)/conv_tile.def PICTURE_PNG=doc/pictures/conv_tile_routed.png \
+	  PICTURE_DEF=$(TILE_FINAL)/conv_tile.def PICTURE_PNG=doc/pictures/conv_tile$(PICTURE_TAG)_routed.png \
 	  openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/common/picture.tcl > $(BUILD)/pictures_tile_routed.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_LEFS="$(PICTURE_LEF_FILES) $(TILE_FINAL)/conv_tile.lef" PICTURE_WIDTH=480 \
-	  PICTURE_DEF=$(TOP_BUILD)/final/santolina_conv.def PICTURE_PNG=doc/pictures/santolina_conv_routed.png \
+	  PICTURE_DEF=$(TOP_BUILD)/final/santolina_conv.def PICTURE_PNG=doc/pictures/santolina_conv$(PICTURE_TAG)_routed.png \
 	  openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/common/picture.tcl > $(BUILD)/pictures_top_routed.log 2>&1
 
 # floorplan of the routed top for the README: tiles, spine cells, notch and pins
@@ -129,6 +177,6 @@ picture-floorplan:
 	test -s $(TOP_FLOORPLAN_DEF) || { echo "no routed top in $(TOP_FLOORPLAN_DEF): make views first"; exit 1; }
 	mkdir -p doc/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES) $(TILE_FINAL)/conv_tile.lef" PICTURE_WIDTH=560 \
-	  PICTURE_DEF=$(TOP_FLOORPLAN_DEF) PICTURE_PNG=doc/pictures/santolina_conv_floorplan.png \
+	  PICTURE_DEF=$(TOP_FLOORPLAN_DEF) PICTURE_PNG=doc/pictures/santolina_conv$(PICTURE_TAG)_floorplan.png \
 	  openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/common/picture_floorplan.tcl \
 	  > $(BUILD)/picture_floorplan.log 2>&1 || { tail -20 $(BUILD)/picture_floorplan.log; exit 1; }
