@@ -17,6 +17,24 @@ conv_tile,setup_slack_ns,0.014079
 conv_tile,synth_cells,16358
 conv_tile,timed_endpoints,20810
 conv_tile,wire_length_um,110812
+conv_tile-1150,bench_block_cycles,1386
+conv_tile-1150,bench_block_cycles_k8,154
+conv_tile-1150,bench_depth,576
+conv_tile-1150,bench_slots,18
+conv_tile-1150,bench_verdict_cycles,26
+conv_tile-1150,cell_area_um2,3682.73
+conv_tile-1150,core_area_um2,6387.21
+conv_tile-1150,die_area_um2,6737.13
+conv_tile-1150,excepted_endpoints,572
+conv_tile-1150,exceptions,12
+conv_tile-1150,hold_slack_ns,0.005008
+conv_tile-1150,max_delays_ns,10.8695
+conv_tile-1150,period_ns,0.8695
+conv_tile-1150,power_mw,4.64431
+conv_tile-1150,setup_slack_ns,0.017681
+conv_tile-1150,synth_cells,17057
+conv_tile-1150,timed_endpoints,20846
+conv_tile-1150,wire_length_um,107284
 santolina_conv,bench_block_cycles,1386
 santolina_conv,bench_block_cycles_k8,154
 santolina_conv,bench_depth,576
@@ -37,3 +55,23 @@ santolina_conv,synth_cells,18946
 santolina_conv,timed_endpoints,41519
 santolina_conv,verdict_cycles_over_bound,-1
 santolina_conv,wire_length_um,806436
+santolina_conv-1150,bench_block_cycles,1386
+santolina_conv-1150,bench_block_cycles_k8,154
+santolina_conv-1150,bench_depth,576
+santolina_conv-1150,bench_slots,18
+santolina_conv-1150,bench_verdict_cycles,26
+santolina_conv-1150,block_cycles_over_bound,-9
+santolina_conv-1150,cell_area_um2,5936.41
+santolina_conv-1150,core_area_um2,148657
+santolina_conv-1150,die_area_um2,149490
+santolina_conv-1150,excepted_endpoints,590
+santolina_conv-1150,exceptions,18
+santolina_conv-1150,hold_slack_ns,0.009795
+santolina_conv-1150,max_delays_ns,10.8695
+santolina_conv-1150,period_ns,0.8695
+santolina_conv-1150,power_mw,71.0859
+santolina_conv-1150,setup_slack_ns,0.038148
+santolina_conv-1150,synth_cells,18989
+santolina_conv-1150,timed_endpoints,41481
+santolina_conv-1150,verdict_cycles_over_bound,-1
+santolina_conv-1150,wire_length_um,814148
