@@ -113,11 +113,14 @@ OWN_CHECKS := release-1.0-check release-1.1-check reset-check tile-equivalence t
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
+# runs that record write one file, runs/signoff.csv, so they go one after
+# the other
 # $(call signoff_pair,CONFIG_1.1,CONFIG_1150,LEVEL)
 signoff_pair = \
 	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(3) > $(SIGNOFF_LOGS)/$(3).log 2>&1 & first=$$!; \
+	$(if $(findstring --record,$(SIGNOFF_FLAGS)),wait $$first || status=1; first=;) \
 	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/grade_1150/$(3) > $(SIGNOFF_LOGS)/$(3)-1150.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
+	if [ -n "$$first" ]; then wait $$first || status=1; fi; wait $$second || status=1; \
 	tail -n 1 $(SIGNOFF_LOGS)/$(3).log $(SIGNOFF_LOGS)/$(3)-1150.log
 
 signoff: views grade-views
