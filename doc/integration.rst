@@ -3,6 +3,8 @@ Integration notes
 
 Santolina-CONV is delivered as one hardened partition, ``santolina_conv``: an L-shaped block in ASAP7 that runs at 1.06 GHz (943 ps) and contains twelve placed copies of the hardened tile ``conv_tile``. The accelerator places four partitions, each with its notch against its own weight-buffer partition. Ports, frames and registers are defined in the interface document (Santolina-CONV interface). Figures in this note come from the release run ``release-1.0`` (runs/index.rst), whose figures runs/signoff.csv records, unless another run is named. Release 1.1 changes only the inside of the tile's requantizer (run record Requantizer ECO of release 1.1): the tile's pins, abstract and outline are release 1.0's byte for byte, its Liberty is written again from the ECO layout, and the partition's DEF, netlist, abstract and parasitics are release 1.0's byte for byte. Its sign-off and flat-timing figures equal release 1.0's except where ``release-1.1`` gives others: the tile's setup slack (+13.6 ps) and hold slack (+5.2 ps), flat ``func`` setup at SS (+8.0 ps), and 28 more cells in each tile.
 
+Release 1.2 adds a 1.15 GHz speed grade (869.5 ps) of both levels, which takes release 1.1's place in the same floorplan: outline, pins, pin order and the abstract's pin shapes are release 1.1's, and the sign-off command's ``[frozen]`` check holds them at both levels. Only the layout inside each level, its timing views and its parasitics differ. Its hand-off folder is ``build/grade_1150/handoff/``, laid out like the one below, written by ``make grade-checks`` with its own manifest. Its constraints are the same files read with ``CLK_PERIOD_PS`` at 869.5; the hand-off SDC of the grade carries the resolved values, so a timer reads it without the variable. The tile's SDC gives the three clock-gate enables ``act_valid``, ``wgt_valid`` and ``wgt_wsel`` 60% of the period outside the tile in the grade (specification, Port budgets), against 70% for the other core ports. The grade's figures come from ``release-1.2`` (run record Closure of the 1.15 GHz grade).
+
 .. image:: pictures/santolina_conv_floorplan.png
    :width: 480
    :alt: floorplan of the routed partition: twelve tiles in three groups around the spine, the notch in the north-east, and the pins on the west edge, the notch edges and the south edge

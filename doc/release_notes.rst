@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.15 GHz speed grade of both levels beside the 1.06 GHz grade, which is release 1.1 unchanged. The grade is the same engine with the same function, RTL, register map, scan chains and clock gating, closed at a core period of 869.5 ps inside release 1.1's outline, pins and pin order, so an SoC floorplan built for release 1.1 takes it unchanged (specification, 1.15 GHz speed grade). It was closed by physical means alone: a new layout of both levels from synthesis at the new period, a budget of 60% of the period outside the tile for the three inputs that enable clock gates, and a tile hold margin of 8 ps (run record Closure of the 1.15 GHz grade). Its figures come from commit 78959e8, built and signed off from a clean checkout in the run ``release-1.2`` (runs/index.rst).
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Result
+     - Run
+   * - SIGNOFF PASS at tile and top of both grades from one clean run
+     - SIGNOFF PASS under the release bars: ``conv_tile`` 30 checks and ``santolina_conv`` 30 at 1.06 GHz, ``conv_tile-1150`` 29 and ``santolina_conv-1150`` 31 at 1.15 GHz
+     - ``release-1.2``
+   * - the grade's period
+     - 0.8695 ns at both levels (goal ``period_ns``)
+     - ``release-1.2``
+   * - release 1.1's outline, pins and pin order kept
+     - ``[frozen]`` passes at both levels of the grade
+     - ``release-1.2``
+   * - the slicing check on the routed tile
+     - 2,558 of 2,558 sliced flops within 1 um of their sites, in both grades
+     - ``release-1.2``
+   * - block time at K = 576, S = 18, from the locked bench
+     - 1,386 cycles against 1,395, in both grades
+     - the bench checks of ``release-1.2``
+   * - check verdict after the block's last accumulate
+     - 26 cycles against 27, in both grades
+     - the bench checks of ``release-1.2``
+   * - flat timing of the hierarchy in both modes at SS and FF
+     - met in both grades, every register clocked (1.15 GHz: ``func`` setup +14.3 ps at SS, hold +4.0 ps at FF)
+     - the own checks of ``release-1.2``
+   * - release 1.0 and 1.1 still build
+     - ``make release-1.0-check`` (24 views) and ``make release-1.1-check`` (18 views) find the rebuilt views equal to their release runs'
+     - ``release-1.2``
+
+Changes
+~~~~~~~
+
+- Constraints: the core period is the variable ``CLK_PERIOD_PS`` (943 ps when unset) at both levels, and the tile's clock-gate enables take their outside share from ``TILE_GATE_OUTSIDE_PCT`` where it is set, so both grades read the same files.
+- Flow: ``make grade-views`` lays out the grade in build/grade_1150/ with release 1.1's pins (read back from its final DEF) and 296 tile rows, ``make grade-checks`` runs the grade's own checks, and ``make grade-pictures`` draws its routed levels. ``make signoff`` signs off both grades side by side and runs the own checks of both.
+- Sign-off: signoff/conv_tile_1150.toml and signoff/santolina_conv_1150.toml (names ``conv_tile-1150`` and ``santolina_conv-1150``) include the locked limits, with designs/grade_1150/ at 0.8695 ns, a ``[frozen]`` table against release 1.1's final DEFs and the period as a goal; runs/signoff.csv holds their rows.
+- Hand-off: the grade's folder is build/grade_1150/handoff/, with its own manifest and plain SDC, checked by ``make handoff-check`` in the grade's make.
+- ``scripts/timing_classes.tcl`` counts a routed level's failing setup endpoints by class.
+
+Not run
+~~~~~~~
+
+- The four fault patches of release 1.1 are not listed in the grade's tile configuration: the grade's RTL and bench are release 1.1's, whose configuration runs them.
+- The grade's tile holds +5.0 ps of hold at sign-off and +4.0 ps in flat timing at FF, thinner than release 1.1's +8.3 ps flat.
+- What release 1.1 did not run, below, is still not run.
+
 Release 1.1
 -----------
 

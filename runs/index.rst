@@ -336,6 +336,50 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - as ``release-1.0``
      - 
+   * - ``grade-1``
+     - working tree before f64e3d9: release 1.1's RTL at 869.5 ps, release 1.1's pins and 296 rows
+     - ``conv_tile``
+     - GDS (flow's final report)
+     - -9.4
+     - -18.3
+     - +4.4 SS, +5.1 FF
+     - 0
+     - 0 (router)
+     - 
+     - 21,289
+   * - ``grade-2``
+     - working tree before d4e10f9: clock-gate enables with 60% of the period outside
+     - both
+     - GDS and views of both levels (flow's final report)
+     - +6.7 tile, +37.2 top
+     - 0
+     - +7.5 tile, +8.2 top (FF)
+     - 0
+     - 0 (router)
+     - 
+     - 21,860 tile
+   * - ``grade-3``
+     - ab2ff6f: tile hold margin 8 ps
+     - both
+     - GDS and views of both levels, the grade's own checks, the tile's sign-off with ``--record`` (SIGNOFF PASS, 28 checks), the top's figure checks with ``--record`` (SIGNOFF PARTIAL, 11 checks passed)
+     - +17.7 tile, +38.1 top (sign-off)
+     - 0
+     - +5.0 tile, +9.8 top (sign-off)
+     - 0
+     - 0
+     - 3,682.7 tile, 5,936.4 top
+     - 21,287 tile, 38,416 top
+   * - ``release-1.2``
+     - 78959e8, ``make signoff`` from a clean checkout, release bars
+     - both, both grades
+     - release 1.0's databases rebuilt, the ECO of release 1.1, the 1.15 GHz grade laid out, full sign-off of all four configurations under the release bars, every own check of both grades, both hand-off folders
+     - +13.6 tile, +56.9 top at 1.06 GHz; +17.7 tile, +38.1 top at 1.15 GHz (sign-off)
+     - 0
+     - +5.2, +8.9 at 1.06 GHz; +5.0, +9.8 at 1.15 GHz (sign-off)
+     - 0
+     - 0
+     - as ``release-1.1`` and ``grade-3``
+     - as ``release-1.1`` and ``grade-3``
 
 Records of the runs that decided something:
 
@@ -353,7 +397,9 @@ Records of the runs that decided something:
 - ``release-1.1`` and ``signoff-1.0``: :doc:`release_1_1`
 - the hand-off constraints against sign-off's port slacks: :doc:`handoff_sdc`
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
+- ``grade-1`` to ``grade-3``: :doc:`grade_1150_closure`
+- ``release-1.2``: :doc:`release_1_2`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
-``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``; a later run's record check, and the release bars, compare its main figures with it.
+``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, and for the 1.15 GHz grade from ``grade-3``; a later run's record check, and the release bars, compare its main figures with it.
