@@ -120,11 +120,11 @@ Each attempt is one layout of the tile from synthesis to GDS, about 2 minutes, j
 
 ``grade-1`` closed every internal class. Synthesis at 869.5 ps gave 16,883 cells (release 1.1's tile synthesized 16,358 at 943 ps), the repairs sized and swapped flavours against the shorter clock, and the SLVT share stayed near 12%. The two endpoints left were the enables of the two weight-buffer clock gates, ``wgt_valid`` and ``wgt_wsel`` at -9.8 and -9.3 ps. Their path inside the tile is 41 ps long (an input buffer, an inverter and a NOR2), but the gate sees the clock at 115.6 ps against a mean register arrival of 276 ps, so 70% of 869.5 ps outside left the enable too little. No placement or sizing moves that: the pins are frozen at release 1.1's places beside the gates, and the gate's early clock comes from the branch of 256 weight registers that it drives.
 
-``grade-2`` gave the three gate enables 60% of the period outside, which the top meets with room (specification, Port budgets), and closed timing at +6.7 ps. Its synthesis came out at 17,057 cells, and the tile then filled to 58.35%, over the 58% limit. The tree's hold repair had inserted 2,194 buffers, and of the 2,888 hold cells in the final layout 1,514 drive a scan input and 1,134 another hold cell: most of the padding is on the scan links between neighbouring flops of different clock-gate branches, which shift mode needs too.
+``grade-2`` gave the three gate enables 60% of the period outside, which the top meets with room (specification, Port budgets), and closed timing at +6.7 ps. Its synthesis came out at 17,057 cells, and the tile then filled to 58.35%, over the 58% limit. The tree's hold repair had inserted 2,194 buffers, and of the 2,888 hold cells in the final layout 1,514 drive a scan input and 1,134 another hold cell, so most of the padding sits on scan links, which shift mode needs too. Why scan links missed hold by up to 46.9 ps before the repair was not traced further; a chain order that follows the clock-gate branches is a likely cure that was not tried.
 
 ``grade-3`` lowered the tile's hold margin from 10 to 8 ps, which took 181 hold buffers off at the tree (2,013) and brought utilization to 57.66%. A trial at 6 ps (57.54%, hold +2.9 ps at FF) left less hold margin for the flat timing at the top, so 8 ps was kept. Power recovery in the flow's global-route step (``RECOVER_POWER``) was tried as the other way to area and stopped at once: that step reports power without naming a corner, which fails with two corners loaded (STA-0103), so it was not used.
 
-The top needed no change of its own: laid out again at 869.5 ps around the ``grade-3`` tile, timing-driven placement pulled the activation input stages to the west pins, and the flow's final report read +34.4 ps setup and +29.2, +10.6 ps hold at SS and FF.
+The top needed no change of its own: laid out again at 869.5 ps around the ``grade-3`` tile, its activation port paths, which missed by 23.1 ps on release 1.1's top, met at +40.1 ps, and the flow's final report read +34.4 ps setup and +29.2, +10.6 ps hold at SS and FF.
 
 Sign-off
 --------
