@@ -39,6 +39,20 @@ set core_inputs [get_ports {rst_n act_* ctl_* wgt_* scan_en test_mode}]
 set core_outputs [get_ports {sum_* res_valid res_error res_staged out_*}]
 set_input_delay {*}$core_clock -max $core_outside $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
+
+# the top clocks its distribution flops after the tile's registers, so core
+# data reaches the tile at least 69 ps after their mean arrival at the fast
+# corner. a layout that sets TILE_INPUT_MIN_PCT counts on that share of the
+# functional period, rounded down to 0.1 ps, in shift too, and leaves the rest of the hold check to the top.
+if {[info exists ::env(TILE_INPUT_MIN_PCT)]} {
+  set func_period 943
+  if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set func_period $::env(CLK_PERIOD_PS)
+  }
+  set core_inside [expr {$::env(TILE_INPUT_MIN_PCT) / 100.0 * $func_period}]
+  set core_inside [expr {floor($core_inside * 10) / 10}]
+  set_input_delay {*}$core_clock -min $core_inside [get_ports {rst_n act_* ctl_* wgt_*}]
+}
 set_output_delay {*}$core_clock -max $core_outside $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 

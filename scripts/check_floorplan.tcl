@@ -233,8 +233,11 @@ if {$stage eq "placed"} {
   }
   puts "keep-outs: [llength [$block getBlockages]]"
 
-  # chains, traced from each scan input to its scan output
+  # chains, traced from each scan input to its scan output, with the links
+  # that join two clock-gate branches
   set chained {}
+  set branches {}
+  set branch_links 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -272,6 +275,11 @@ if {$stage eq "placed"} {
         break
       }
       dict set chained $flop $chain
+      set branch [clock_branch [$flop findITerm CLK]]
+      dict set branches $branch 1
+      if {[llength $flops] && $branch ne [clock_branch [[lindex $flops end] findITerm CLK]]} {
+        incr branch_links
+      }
       lappend flops $flop
       dict set clocks [clock_port [$flop findITerm CLK]] 1
       set net [[$flop findITerm QN] getNet]
@@ -296,6 +304,13 @@ if {$stage eq "placed"} {
   }
   if {$unchained} {
     fail "$unchained scan flops are on no chain"
+  }
+
+  # chains in the order by branches enter each branch at most once a chain
+  set link_limit [expr {[dict size $branches] + $chain_count}]
+  puts "links between clock-gate branches: $branch_links, over [dict size $branches] branches"
+  if {$::env(CHECK_SCAN_ORDER) eq "branches" && $branch_links > $link_limit} {
+    fail "$branch_links links join two clock-gate branches, over $link_limit"
   }
 }
 

@@ -185,6 +185,8 @@ foreach {check side} {setup max hold min} {
   dict set figures ${check}_tns_ps [format %.1f $tns]
   if {$wns < 0} {
     fail [format "%s slack %.1f ps, total %.1f ps" $check $wns $tns]
+  } elseif {$check eq "hold" && $wns < $::env(FLAT_HOLD_MIN_PS)} {
+    fail [format "hold slack %.1f ps, under the %s ps asked for" $wns $::env(FLAT_HOLD_MIN_PS)]
   }
 }
 

@@ -50,6 +50,9 @@ flat_block_lib = $(if $(FLAT_INSTANCES),$(FLAT_BLOCK_DIR)/$(FLAT_BLOCK)_$(1).lib
 # +38.0 ps alone and -6.3 ps flat, from the same netlist and parasitics.
 FLAT_TIMER := sta -exit -no_init -no_splash
 
+# least hold slack at every mode and corner; release 1.3 asks for 8 ps
+FLAT_HOLD_MIN_PS ?= 0
+
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
 .PHONY: flat-timing $(FLAT_RUNS)
@@ -61,7 +64,7 @@ flat-timing-$(1)-$(2): $(filter $(FLAT_LIB_DIR)/%,$(FLAT_LIBS_$(2)))
 	@rm -rf $(FLAT_BUILD)/$(1)_$(2) && mkdir -p $(FLAT_BUILD)/$(1)_$(2)
 	@FLAT_TOP=$(FLAT_TOP) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" \
 	FLAT_SPEF=$(call flat_top_spef,$(2)) FLAT_PARTS="$(call flat_parts,$(2))" FLAT_BLOCK_LIB=$(call flat_block_lib,$(2)) \
-	FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_TOP)_$(1).sdc FLAT_REPORTS=$(FLAT_BUILD)/$(1)_$(2) \
+	FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_TOP)_$(1).sdc FLAT_REPORTS=$(FLAT_BUILD)/$(1)_$(2) FLAT_HOLD_MIN_PS=$(FLAT_HOLD_MIN_PS) \
 	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(1)_$(2)/flat_timing.log 2>&1 \
 	  || { grep -h 'FLAT TIMING FAILED' $(FLAT_BUILD)/$(1)_$(2)/flat_timing.log || tail -5 $(FLAT_BUILD)/$(1)_$(2)/flat_timing.log; \
 	       echo "flat timing $(1) $(2): FAIL"; exit 1; }

@@ -97,3 +97,85 @@ proc is_synchronizer_first_stage {inst} {
   set other [clock_port [$source findITerm CLK]]
   expr {$own ne "" && $other ne "" && $own ne $other}
 }
+
+# the clock gate that drives a clock pin through buffers and inverters, or
+# the clock port; registers of one branch share their clock path to it
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return [$driver getName]
+    }
+    set inputs {}
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# flops {inst x y} in scan order, one clock branch after another. a link
+# between two branches sees their skew and the derate on both unshared
+# paths, so links stay inside a branch wherever they can. branches follow the
+# key that KEY_PROC gives their centre, and each branch's flops are taken
+# nearest first from where the last one ended, starting at START {x y}.
+proc branch_order {flops key_proc start} {
+  set by_branch {}
+  foreach flop $flops {
+    dict lappend by_branch [clock_branch [[lindex $flop 0] findITerm CLK]] $flop
+  }
+  set keyed {}
+  dict for {branch members} $by_branch {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set count [llength $members]
+    lappend keyed [list [$key_proc [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $branch]
+  }
+  lassign $start here_x here_y
+  set order {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    set left [dict get $by_branch [lindex $entry 1]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach member $left {
+        set distance [expr {abs([lindex $member 1] - $here_x) + abs([lindex $member 2] - $here_y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set member [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order [lindex $member 0]
+      lassign [lrange $member 1 2] here_x here_y
+    }
+  }
+  return $order
+}

@@ -72,3 +72,5 @@ export TILE_SCAN_CLOCKS = clk 11 ring_clk 1
 export TILE_SCAN_MAX_FLOPS = 500
 export TILE_SCAN_BUFFER = BUFx4_ASAP7_75t_R
 export TILE_SCAN_FANOUT = 12
+# bands of height (releases 1.0 to 1.2) or clock-gate branches (release 1.3)
+export TILE_SCAN_ORDER ?= bands

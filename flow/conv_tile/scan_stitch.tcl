@@ -41,7 +41,14 @@ foreach clock [dict keys $by_clock] {
 
 # each clock's flops are cut into bands by height, one for each chain. a chain
 # runs west through the upper half of its band and back east through the lower
-# half, so that both ends lie near the scan ports on the east edge.
+# half, so that both ends lie near the scan ports on the east edge. in the
+# order by branches (TILE_SCAN_ORDER), the flops of a clock run one clock-gate
+# branch after another, branches from south to north, and are cut into equal
+# chains.
+proc band_key {x y} {
+  return $y
+}
+
 set max_flops $::env(TILE_SCAN_MAX_FLOPS)
 set chains {}
 dict for {clock count} $::env(TILE_SCAN_CLOCKS) {
@@ -56,12 +63,22 @@ dict for {clock count} $::env(TILE_SCAN_CLOCKS) {
   if {$per_chain > $max_flops} {
     utl::warn FLW 911 "$clock: [llength $flops] flops need $per_chain a chain in $count chains, over $max_flops"
   }
+  if {$::env(TILE_SCAN_ORDER) eq "branches"} {
+    set die [$block getDieArea]
+    set by_branch [branch_order $flops band_key [list [$die xMax] [$die yMin]]]
+  }
   for {set band 0} {$band < $count} {incr band} {
-    set members [lrange $flops [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set lower [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -decreasing -index 1 [lrange $members $half end]]
-    set order [lmap member [concat $upper $lower] {lindex $member 0}]
+    set first [expr {$band * $per_chain}]
+    set last [expr {($band + 1) * $per_chain - 1}]
+    if {$::env(TILE_SCAN_ORDER) eq "branches"} {
+      set order [lrange $by_branch $first $last]
+    } else {
+      set members [lrange $flops $first $last]
+      set half [expr {[llength $members] / 2}]
+      set lower [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
+      set upper [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+      set order [lmap member [concat $upper $lower] {lindex $member 0}]
+    }
 
     # a synchronizer's first stage must not drive the scan output
     for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {

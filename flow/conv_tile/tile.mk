@@ -30,10 +30,12 @@ TILE_LAYOUT_SETTINGS := WORK_HOME=$(abspath $(TILE_BUILD)) DONT_USE_CELLS='$(ASA
 
 # a speed grade's period (CLK_PERIOD_PS) and gate-input budget
 # (TILE_GATE_OUTSIDE_PCT), both read by the constraints, its hold margin
-# (TILE_HOLD_SLACK_MARGIN), rows (TILE_ROWS) and pins (TILE_PIN_DEF) come
-# from the command line, which hands them to
+# (TILE_HOLD_SLACK_MARGIN), rows (TILE_ROWS), pins (TILE_PIN_DEF), the
+# release 1.3 input hold budget (TILE_INPUT_MIN_PCT) and chain order
+# (TILE_SCAN_ORDER) come from the command line, which hands them to
 # every step; every stage runs again when they change
-TILE_GRADE_SETTINGS := $(CLK_PERIOD_PS) $(TILE_GATE_OUTSIDE_PCT) $(TILE_HOLD_SLACK_MARGIN) $(TILE_ROWS) $(TILE_PIN_DEF)
+TILE_GRADE_SETTINGS := $(CLK_PERIOD_PS) $(TILE_GATE_OUTSIDE_PCT) $(TILE_HOLD_SLACK_MARGIN) $(TILE_ROWS) $(TILE_PIN_DEF) \
+	$(TILE_INPUT_MIN_PCT) $(TILE_SCAN_ORDER)
 
 .PHONY: tile-synth tile-place tile-check tile-equivalence tile-early tile-final tile-views FORCE
 
@@ -266,6 +268,7 @@ tile-check: $(TILE_RESULTS)/3_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(TILE_RESULTS)/2_floorplan.def CHECK_CONFIG=$(TILE_CONFIG) CHECK_LEFS="$(TILE_LEFS)" \
 	  $(call layout_script,scripts/check_floorplan.tcl) > $(TILE_BUILD)/reports/check_outline.log 2>&1 || status=1; \
 	CHECK_STAGE=placed CHECK_DEF=$(TILE_RESULTS)/3_place.def CHECK_CONFIG=$(TILE_CONFIG) CHECK_LEFS="$(TILE_LEFS)" \
+	CHECK_SCAN_ORDER=$(or $(TILE_SCAN_ORDER),bands) \
 	  $(call layout_script,scripts/check_floorplan.tcl) > $(TILE_BUILD)/reports/check_floorplan.log 2>&1 || status=1; \
 	CHECK_SITES=$(TILE_RESULTS)/slicing_sites.tsv CHECK_DEF=$(TILE_RESULTS)/3_place.def CHECK_LEFS="$(TILE_LEFS)" \
 	  $(call layout_script,scripts/check_slicing.tcl) > $(TILE_BUILD)/reports/check_slicing.log 2>&1 || status=1; \

@@ -54,6 +54,8 @@ export TOP_SCAN_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_SCAN_FANOUT = 24
 export TOP_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# wedges (releases 1.0 to 1.2) or clock-gate branches (release 1.3)
+export TOP_SCAN_ORDER ?= wedges
 
 # clock tree: the port budgets follow the tree, so timing is repaired only
 # after the hook has read the constraints again
@@ -62,7 +64,14 @@ export TOP_GATE_SPAN = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(TOP_SDC)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# release 1.3 sets TOP_HOLD_SLACK_MARGIN to 12 ps: routing took about 2 ps
+# of the margin on the top's scan links
+export HOLD_SLACK_MARGIN = $(or $(TOP_HOLD_SLACK_MARGIN),10)
+# hold repair stops short of a path's setup margin. release 1.3 keeps
+# TOP_SETUP_SLACK_MARGIN (ps) on every path, since the global-route estimate
+# had hold repair string up to 11 buffers on the input ports, where the
+# extracted layout showed 100 ps of hold slack to spare.
+export SETUP_SLACK_MARGIN = $(or $(TOP_SETUP_SLACK_MARGIN),0)
 
 # routing: signals on M2 to M7, the mesh alone on M8 and M9
 export MAX_ROUTING_LAYER = M7

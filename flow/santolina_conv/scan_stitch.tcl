@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set centre [expr {[[$block getDieArea] xMax] / 2}]
+set ::scan_centre $centre
 set first_chain $::env(TOP_SCAN_FIRST_CHAIN)
 set max_flops $::env(TOP_SCAN_MAX_FLOPS)
 
@@ -75,6 +76,17 @@ foreach clock [dict keys $by_clock] {
 # wedges by their angle about it, one for each chain. a chain runs in towards
 # the corner through one half of its wedge and out through the other, so both
 # ends lie on the rim.
+# in the order by branches (TOP_SCAN_ORDER), the flops of a clock run one
+# clock-gate branch after another, branches by the angle of their centre, and
+# are cut into equal chains.
+proc wedge_key {x y} {
+  set angle [expr {atan2($y - $::scan_centre, $x - $::scan_centre)}]
+  if {$angle < 0} {
+    set angle [expr {$angle + 2 * acos(-1)}]
+  }
+  return $angle
+}
+
 set chains {}
 dict for {clock count} $::env(TOP_SCAN_CLOCKS) {
   set flops {}
@@ -90,16 +102,26 @@ dict for {clock count} $::env(TOP_SCAN_CLOCKS) {
   }
   set flops [lsort -real -index 1 $flops]
   set per_chain [expr {([llength $flops] + $count - 1) / $count}]
+  if {$::env(TOP_SCAN_ORDER) eq "branches"} {
+    set located [lmap flop [dict get $by_clock $clock] {concat [list $flop] [location $flop]}]
+    set by_branch [branch_order $located wedge_key [list [[$block getDieArea] xMax] 0]]
+  }
   # an overlong chain only warns, so that the layout goes on and the chain check names the miss
   if {$per_chain > $max_flops} {
     utl::warn FLW 911 "$clock: [llength $flops] flops need $per_chain a chain in $count chains, over $max_flops"
   }
   for {set wedge 0} {$wedge < $count} {incr wedge} {
-    set members [lrange $flops [expr {$wedge * $per_chain}] [expr {($wedge + 1) * $per_chain - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set inward [lsort -real -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set outward [lsort -real -increasing -index 2 [lrange $members $half end]]
-    set order [lmap member [concat $inward $outward] {lindex $member 0}]
+    set first [expr {$wedge * $per_chain}]
+    set last [expr {($wedge + 1) * $per_chain - 1}]
+    if {$::env(TOP_SCAN_ORDER) eq "branches"} {
+      set order [lrange $by_branch $first $last]
+    } else {
+      set members [lrange $flops $first $last]
+      set half [expr {[llength $members] / 2}]
+      set inward [lsort -real -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
+      set outward [lsort -real -increasing -index 2 [lrange $members $half end]]
+      set order [lmap member [concat $inward $outward] {lindex $member 0}]
+    }
 
     # a synchronizer's first stage must not drive the scan output
     for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {

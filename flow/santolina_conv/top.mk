@@ -96,6 +96,15 @@ $(TOP_BUILD)/arm.txt: FORCE
 	@echo "$(TOP_ARM_UM)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the chain order (TOP_SCAN_ORDER) and the setup and hold margins of repair
+# (TOP_SETUP_SLACK_MARGIN, TOP_HOLD_SLACK_MARGIN), rewritten only when they change
+TOP_SCAN_ORDER ?= wedges
+
+$(TOP_BUILD)/scan_order.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(TOP_SCAN_ORDER) $(TOP_SETUP_SLACK_MARGIN) $(TOP_HOLD_SLACK_MARGIN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(TOP_BUILD)/outline.mk: $(TOP_TILE_LEF) $(TOP_FLOW)/outline.py $(TOP_BUILD)/arm.txt
 	python3 $(TOP_FLOW)/outline.py $< $(TOP_ARM_UM) > $@
 
@@ -109,7 +118,8 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/santolina_conv.v $(TOP_SDC) $(TOP
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/outline.mk $(TOP_FLOORPLAN_HOOKS)
 	$(call top_layout,do-floorplan)
 
-$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_FLOW)/scan_stitch.tcl
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_FLOW)/scan_stitch.tcl \
+                              flow/common/scan.tcl $(TOP_BUILD)/scan_order.txt
 	$(call top_layout,do-place)
 
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FLOW)/repair.tcl
