@@ -11,6 +11,7 @@ include flow/common/handoff.mk
 include tests/tests.mk
 include tests/layout_checks.mk
 include tests/flat_timing.mk
+include tests/hold_cells.mk
 include tb/tb.mk
 include model/protocol/model.mk
 
@@ -37,7 +38,8 @@ help:
 	@echo "make views       both levels of release 1.0 to GDS, then the ECO of release 1.1, with their hand-off views"
 	@echo "make tile-eco    the requantizer ECO on the routed release 1.0 tile, with its views"
 	@echo "make handoff     views, plain SDC and slicing script of both levels in build/handoff/"
-	@echo "make signoff     release 1.1 rebuilt, both levels signed off under the release bars, the own checks and the hand-off"
+	@echo "make signoff     every release rebuilt, 1.0 to 1.2 held to their hashes, both grades of 1.3 signed off with the own checks and hand-off"
+	@echo "make signoff-1.2 release 1.1 and the 1.15 GHz grade of release 1.2 signed off again, with their own checks"
 	@echo "make signoff-1.0 release 1.0 rebuilt and both levels signed off under the release bars"
 
 lock:
@@ -85,6 +87,45 @@ grade-tile: $(TILE_ECO_FINAL)/conv_tile.def
 grade-views: grade-tile
 	$(call grade_make,top-final top-views-final)
 
+# release 1.3: release 1.1's RTL laid out again in both grades, inside
+# release 1.1's outline and tile pins, with scan chains that follow the
+# clock-gate branches at both levels and the tile's input hold budget
+# (specification, Hold recovery). each grade has a build folder of its own.
+R13_BUILD := $(BUILD)/release_1_3
+R13_1150_BUILD := $(BUILD)/release_1_3_1150
+R13_INPUT_MIN_PCT := 5
+R13_TOP_SETUP_MARGIN := 60
+R13_TOP_HOLD_MARGIN := 12
+# half the 2,285 hold cells of release 1.2's tile
+R13_HOLD_CELLS_MAX := 1142
+r13_settings = TILE_SOURCES=. TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspath $(TILE_ECO_FINAL)/conv_tile.def) \
+	TILE_INPUT_MIN_PCT=$(R13_INPUT_MIN_PCT) TILE_SCAN_ORDER=branches TOP_SCAN_ORDER=branches \
+	TOP_SETUP_SLACK_MARGIN=$(R13_TOP_SETUP_MARGIN) TOP_HOLD_SLACK_MARGIN=$(R13_TOP_HOLD_MARGIN) FLAT_HOLD_MIN_PS=8 HOLD_CELLS_MAX=$(R13_HOLD_CELLS_MAX)
+r13_make = $(MAKE) --no-print-directory BUILD=$(R13_BUILD) GRADE=1.3 $(r13_settings) $(1)
+r13_1150_make = $(MAKE) --no-print-directory BUILD=$(R13_1150_BUILD) GRADE=1.3-1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) $(r13_settings) $(1)
+
+.PHONY: r13-tiles r13-views r13-checks r13-pictures
+r13-tiles: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call r13_make,tile-final tile-views)
+	$(call r13_1150_make,tile-final tile-views)
+
+r13-views: r13-tiles
+	$(call r13_make,top-final top-views-final)
+	$(call r13_1150_make,top-final top-views-final)
+
+r13-checks:
+	@status=0; \
+	for check in $(R13_OWN_CHECKS); do \
+	  $(call r13_make,$$check) || { echo "own check $$check of release 1.3 at 1.06 GHz: FAIL"; status=1; }; \
+	  $(call r13_1150_make,$$check) || { echo "own check $$check of release 1.3 at 1.15 GHz: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+r13-pictures:
+	$(call r13_make,pictures-routed PICTURE_TAG=_1_3)
+	$(call r13_1150_make,pictures-routed PICTURE_TAG=_1_3_1150)
+
 # pictures of the grade's routed levels, committed in doc/pictures/
 .PHONY: grade-pictures
 grade-pictures:
@@ -94,6 +135,7 @@ grade-pictures:
 # fails if any failed
 GRADE_OWN_CHECKS := tile-check tile-equivalence top-equivalence scan-check-tile top-scan-check scan-check-top \
 	layout-checks flat-timing handoff-files handoff-check
+R13_OWN_CHECKS := $(GRADE_OWN_CHECKS) hold-cells
 
 grade-checks:
 	@status=0; \
@@ -102,33 +144,53 @@ grade-checks:
 	done; \
 	exit $$status
 
-# every level of both grades rebuilt to GDS, the full sign-off of each, then
-# the project's own checks and the hand-off folders. the two grades are
-# signed off side by side, tiles first since each top's run asks for its
-# tile's. every step runs and the target fails if any failed. the release
+# release 1.3: every level of every release rebuilt to GDS. releases 1.0,
+# 1.1 and 1.2 are held to the hashes of their release runs instead of being
+# signed off again, and both grades of release 1.3 get the full sign-off,
+# tiles side by side and then tops, since each top's run asks for its tile's.
+# the project's own checks of both grades follow, with their hand-off
+# folders. every step runs and the target fails if any failed. the release
 # bars compare the main figures with runs/signoff.csv, so a layout that moves
 # them is first signed off with SIGNOFF_FLAGS=--record, which writes that file.
-OWN_CHECKS := release-1.0-check release-1.1-check reset-check tile-equivalence top-equivalence top-scan-check \
-	scan-check-tile scan-check-tile-eco scan-check-top layout-checks flat-timing handoff handoff-check
+OWN_CHECKS := release-1.0-check release-1.1-check release-1.2-check reset-check
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
 # runs that record write one file, runs/signoff.csv, so they go one after
 # the other
-# $(call signoff_pair,CONFIG_1.1,CONFIG_1150,LEVEL)
+# $(call signoff_pair,CONFIG_1060,CONFIG_1150,LEVEL)
 signoff_pair = \
-	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(3) > $(SIGNOFF_LOGS)/$(3).log 2>&1 & first=$$!; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release_1_3/$(3) > $(SIGNOFF_LOGS)/$(3)-1.3.log 2>&1 & first=$$!; \
 	$(if $(findstring --record,$(SIGNOFF_FLAGS)),wait $$first || status=1; first=;) \
-	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/grade_1150/$(3) > $(SIGNOFF_LOGS)/$(3)-1150.log 2>&1 & second=$$!; \
+	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release_1_3_1150/$(3) > $(SIGNOFF_LOGS)/$(3)-1.3-1150.log 2>&1 & second=$$!; \
 	if [ -n "$$first" ]; then wait $$first || status=1; fi; wait $$second || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/$(3).log $(SIGNOFF_LOGS)/$(3)-1150.log
+	tail -n 1 $(SIGNOFF_LOGS)/$(3)-1.3.log $(SIGNOFF_LOGS)/$(3)-1.3-1150.log
 
-signoff: views grade-views
+signoff: views grade-views r13-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(call signoff_pair,signoff/conv_tile_eco.toml,signoff/conv_tile_1150.toml,conv_tile); \
-	$(call signoff_pair,signoff/santolina_conv_eco.toml,signoff/santolina_conv_1150.toml,santolina_conv); \
+	$(call signoff_pair,signoff/conv_tile_1_3.toml,signoff/conv_tile_1_3_1150.toml,conv_tile); \
+	$(call signoff_pair,signoff/santolina_conv_1_3.toml,signoff/santolina_conv_1_3_1150.toml,santolina_conv); \
 	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory r13-checks || status=1; \
+	exit $$status
+
+# release 1.1 and its 1.15 GHz grade of release 1.2 signed off as in the
+# release-1.2 run, with their own checks and hand-off folders
+RELEASE_1_2_CHECKS := release-1.0-check release-1.1-check reset-check tile-equivalence top-equivalence top-scan-check \
+	scan-check-tile scan-check-tile-eco scan-check-top layout-checks flat-timing handoff handoff-check
+
+.PHONY: signoff-1.2
+signoff-1.2: views grade-views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$${level}_1150.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/grade_1150/$$level || status=1; \
+	done; \
+	for check in $(RELEASE_1_2_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \

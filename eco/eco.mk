@@ -184,6 +184,13 @@ release-1.1-check:
 	@sha256sum --check --strict --quiet runs/release_1_1.sha256 \
 	  && echo "release-1.1-check: $$(wc -l < runs/release_1_1.sha256) files equal release 1.1's"
 
+# the 1.15 GHz grade of release 1.2 as rebuilt here, tile and top, against the
+# views of the release-1.2 run, GDS aside for the same reason
+.PHONY: release-1.2-check
+release-1.2-check:
+	@sha256sum --check --strict --quiet runs/release_1_2.sha256 \
+	  && echo "release-1.2-check: $$(wc -l < runs/release_1_2.sha256) files equal release 1.2's"
+
 # the routed layouts that the own checks and the hand-off take: release
 # 1.1's, or a speed grade's own where GRADE is set
 ifdef GRADE

@@ -75,3 +75,39 @@ santolina_conv-1150,synth_cells,18989
 santolina_conv-1150,timed_endpoints,41481
 santolina_conv-1150,verdict_cycles_over_bound,-1
 santolina_conv-1150,wire_length_um,814148
+conv_tile-1.3,bench_block_cycles,1386
+conv_tile-1.3,bench_block_cycles_k8,154
+conv_tile-1.3,bench_depth,576
+conv_tile-1.3,bench_slots,18
+conv_tile-1.3,bench_verdict_cycles,26
+conv_tile-1.3,cell_area_um2,3463.49
+conv_tile-1.3,core_area_um2,6387.21
+conv_tile-1.3,die_area_um2,6737.13
+conv_tile-1.3,excepted_endpoints,572
+conv_tile-1.3,exceptions,12
+conv_tile-1.3,hold_slack_ns,0.008521
+conv_tile-1.3,max_delays_ns,10.943
+conv_tile-1.3,period_ns,0.943
+conv_tile-1.3,power_mw,4.37162
+conv_tile-1.3,setup_slack_ns,0.016267
+conv_tile-1.3,synth_cells,16623
+conv_tile-1.3,timed_endpoints,20846
+conv_tile-1.3,wire_length_um,111770
+conv_tile-1.3-1150,bench_block_cycles,1386
+conv_tile-1.3-1150,bench_block_cycles_k8,154
+conv_tile-1.3-1150,bench_depth,576
+conv_tile-1.3-1150,bench_slots,18
+conv_tile-1.3-1150,bench_verdict_cycles,26
+conv_tile-1.3-1150,cell_area_um2,3537.43
+conv_tile-1.3-1150,core_area_um2,6387.21
+conv_tile-1.3-1150,die_area_um2,6737.13
+conv_tile-1.3-1150,excepted_endpoints,572
+conv_tile-1.3-1150,exceptions,12
+conv_tile-1.3-1150,hold_slack_ns,0.010634
+conv_tile-1.3-1150,max_delays_ns,10.8695
+conv_tile-1.3-1150,period_ns,0.8695
+conv_tile-1.3-1150,power_mw,4.73699
+conv_tile-1.3-1150,setup_slack_ns,0.02338
+conv_tile-1.3-1150,synth_cells,17057
+conv_tile-1.3-1150,timed_endpoints,20846
+conv_tile-1.3-1150,wire_length_um,113760
