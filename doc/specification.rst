@@ -400,3 +400,149 @@ Cycle bounds
 
 No pipeline stage moves, so the block time and the verdict keep their cycle counts: 1,386 cycles for a block at S = 18 and K = 576 (bound 1,395) and a verdict 26 cycles after the last accumulate (bound 27).
 
+
+Hold recovery
+-------------
+
+Release 1.3 lays out both grades again with the hold padding taken back at its causes. Function, RTL, ring register map, clock gating, outlines, pins and pin order are release 1.1's, and each grade keeps its period. The scan chains are reordered at both levels and the tile counts on a hold budget at its core inputs.
+
+Hold cells of releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-cells`` counts the hold cells of a routed level (the repair's ``hold`` buffers) by what they pad, then takes them out and times every padded path and every scan link at the fast corner on placement wires (``scripts/hold_cells.tcl``). A run of hold cells belongs to an input port when its path starts at a port, to a scan link when it ends on a scan input, and to a functional path otherwise. A cell that drives another hold cell is counted as chained. Slack is before repair, and arrivals are the mean clock arrival at the launching and capturing registers of the padded paths, early and late. A path joins two branches when its registers sit behind different clock gates (or one behind a gate and one on the free tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Class
+     - Cells (chained)
+     - Area (um2)
+     - Padded paths
+     - Worst / median slack before (ps)
+     - Launch / capture arrival (ps)
+     - Paths across branches
+   * - tile, release 1.1
+     - scan links
+     - 1,612 (242)
+     - 124.4
+     - 1,370
+     - -8.4 / +7.5
+     - 124.3 / 150.5
+     - 1,367
+   * - tile, release 1.1
+     - input ports
+     - 787 (428)
+     - 72.2
+     - 365
+     - -32.9 / -22.7
+     - port / 142.3
+     - all
+   * - tile, release 1.1
+     - functional
+     - 5 (0)
+     - 0.4
+     - 6
+     - +14.3 / +17.1
+     - 118.3 / 148.0
+     - 6
+   * - tile, release 1.2 (1.15 GHz)
+     - scan links
+     - 1,206 (112)
+     - 93.2
+     - 1,094
+     - -11.2 / +6.4
+     - 122.8 / 150.1
+     - 1,092
+   * - tile, release 1.2 (1.15 GHz)
+     - input ports
+     - 1,060 (647)
+     - 90.2
+     - 430
+     - -37.5 / -21.1
+     - port / 144.5
+     - all
+   * - tile, release 1.2 (1.15 GHz)
+     - functional
+     - 19 (0)
+     - 1.4
+     - 19
+     - -2.4 / +7.8
+     - 124.4 / 156.1
+     - 19
+   * - top, release 1.1
+     - scan links
+     - 1,862 (600)
+     - 151.5
+     - 1,284
+     - -23.4 / +10.0
+     - 314.5 / 362.5
+     - 1,251
+   * - top, release 1.1
+     - input ports
+     - 1,434 (1,066)
+     - 122.0
+     - 375
+     - -51.5 / -37.0
+     - port / 360.6
+     - all
+   * - top, release 1.1
+     - functional
+     - 4,789 (4,061)
+     - 389.8
+     - 739
+     - -59.5 / +10.0
+     - 313.0 / 370.1
+     - 717
+   * - top, release 1.2 (1.15 GHz)
+     - scan links
+     - 2,108 (388)
+     - 164.8
+     - 1,732
+     - -21.2 / +10.7
+     - 312.8 / 361.1
+     - 1,686
+   * - top, release 1.2 (1.15 GHz)
+     - input ports
+     - 879 (563)
+     - 76.3
+     - 326
+     - -42.0 / -30.9
+     - port / 356.7
+     - all
+   * - top, release 1.2 (1.15 GHz)
+     - functional and output ports
+     - 3,978 (3,256)
+     - 336.1
+     - 725
+     - -47.7 / +11.3
+     - 310.4 / 365.6
+     - 704
+
+The tiles hold 2,404 and 2,285 hold cells, 10.8% and 10.3% of their cells, and the tops 8,085 and 6,965.
+
+Causes
+~~~~~~
+
+Scan links. Of release 1.1's 5,103 tile scan links, 1,873 join two registers of one branch and 3,230 join two branches, since the chains follow bands of placement height alone. Within a branch, the common clock path reaches the last buffer and the pessimism of the 5% derates is removed up to it: 2 of those links come within 10 ps of a hold miss and 3 hold cells pad them. Across branches, only the path to the clock gates is common, so the derate on each register's own 100 ps or so below its gate counts in full, on top of the branches' skew: 1,031 links come within 10 ps and take 1,609 hold cells. The capturing register is clocked 26 ps after the launching one on average at the fast corner, and a scan link has no logic, only the flop's clock-to-output. The top's chains are cut into wedges round the notch corner and show the same split (51 hold cells within branches, 1,869 across in release 1.1).
+
+Tile input ports. The tile's constraints give every core input a hold budget of 0 ps from the mean clock arrival, so an input must be padded to the tile's own insertion delay and hold margin (slack -22.7 ps at the median). On the tops of releases 1.1 and 1.2, however, the tile's core inputs come from distribution flops that the top's tree clocks after the tile's registers: at the fast corner every core input of every tile changes at least 214 ps after the tile's clock pin, or about 69 ps after the tile's mean register arrival, and the top times them into the tiles with at least 96 ps of hold slack. The padding inside the tile is therefore not needed by the design that uses it.
+
+Top functional paths and input ports. Most of the top's functional hold cells pad the paths from the tiles' outputs into the spine flops, and its input-port cells the paths from the activation and weight ports into the input FIFOs. Both capture on registers that the top's tree clocks 50 to 60 ps late at the fast corner. The repair at global route strings up to 11 hold cells on them, of which the extracted layout leaves up to 100 ps of hold slack unused: the top's ``wgt_data[213]`` path had +104.5 ps with 11 cells on one layout. This class depends on the estimate at global route rather than on the chain order or the tile, and it varies by about 2,000 cells from one layout of the top to the next.
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fix in release 1.3
+   * - scan links, both levels
+     - chains ordered by clock-gate branch: each clock's flops run one branch after another, the branches by the position of their centre (height in the tile, angle about the notch corner in the top), the flops of a branch nearest first, and the whole is cut into equal chains (``TILE_SCAN_ORDER`` and ``TOP_SCAN_ORDER`` set to ``branches``). The tile's floorplan check counts the links that join two branches and holds them to the number of branches plus the number of chains.
+   * - tile input ports
+     - a hold budget of 5% of the period on the core data inputs (``rst_n``, ``act_*``, ``ctl_*``, ``wgt_*``), that is 47.1 ps at 943 ps and 43.4 ps at 869.5 ps, rounded down to 0.1 ps (``TILE_INPUT_MIN_PCT``). The top guarantees it with about 22 ps to spare on the tops measured, and times the rest of each such path itself against the tile's view. The ring, scan and test inputs keep 0 ps.
+   * - top functional paths and input ports
+     - hold repair keeps 60 ps of setup margin (``TOP_SETUP_SLACK_MARGIN``), so that the estimate at global route cannot pad a path below that, and the top's hold margin is 12 ps (``TOP_HOLD_SLACK_MARGIN``), since routing took about 2 ps of it on the top's scan links. The cause in the tree, the late capturing branches, is left open.
+
+The tile's hold margin in the flow is 10 ps again in both grades, and the chains stay within 500 flops on one clock each.

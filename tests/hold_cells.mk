@@ -26,3 +26,14 @@ hold-cells:
 	python3 scripts/hold_cells_summary.py $(HOLD_BUILD)/santolina_conv --level santolina_conv > $(HOLD_BUILD)/santolina_conv.txt || status=1; \
 	cat $(HOLD_BUILD)/conv_tile.txt $(HOLD_BUILD)/santolina_conv.txt; \
 	exit $$status
+
+# the routed tile with its hold cells marked, committed in doc/pictures/
+.PHONY: picture-hold
+picture-hold:
+	test -s $(HOLD_BUILD)/conv_tile.cells.tsv || { echo "no hold cells counted in $(HOLD_BUILD): make hold-cells first"; exit 1; }
+	mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)" PICTURE_WIDTH=480 \
+	PICTURE_DEF=$(RELEASE_TILE_FINAL)/conv_tile.def PICTURE_CELLS=$(HOLD_BUILD)/conv_tile.cells.tsv \
+	PICTURE_PNG=doc/pictures/conv_tile$(PICTURE_TAG)_hold_cells.png \
+	  openroad -exit -no_init -no_splash flow/common/picture_hold.tcl > $(HOLD_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(HOLD_BUILD)/picture.log; exit 1; }
