@@ -380,6 +380,83 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - as ``release-1.1`` and ``grade-3``
      - as ``release-1.1`` and ``grade-3``
+   * - ``hold-count``
+     - working tree before 3068676, ``make hold-cells`` on the routed layouts of ``release-1.2``
+     - both, both grades
+     - hold cells counted and taken out, every padded path timed at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - hold cells: 2,404 and 2,285 tile, 8,085 and 6,965 top
+   * - ``hold-a1``
+     - working tree before 7af3103, chains by branch at both levels, tile input hold budget 5%, tile hold margin 10 ps
+     - both, both grades
+     - GDS, flow's final report
+     - +12.9 tile, +27.0 top at 1.06 GHz; +21.4 tile, +5.9 top at 1.15 GHz
+     - 0
+     - +8.9, +7.6; +8.7, +9.9
+     - 0
+     - 
+     - 3,494 tile at 1.06 GHz, 3,564 at 1.15 GHz (flow)
+     - hold cells: 147 and 405 tile, 7,020 and 6,304 top
+   * - ``hold-b1``
+     - as ``hold-a1``, the top's chains in wedges, the tile's budget rounded down
+     - top, both grades
+     - GDS, flow's final report
+     - +61.0 at 1.06 GHz, +28.6 at 1.15 GHz
+     - 0
+     - +9.9, +9.2
+     - 0
+     - 
+     - 
+     - hold cells: 5,774 and 7,107 top
+   * - ``hold-c1``
+     - as ``hold-b1`` with the top's chains by branch and 40 ps of setup margin in the top's repair
+     - top, both grades
+     - GDS, flow's final report; flat timing at 1.06 GHz (hold +8.8 ps at FF)
+     - +68.3, +29.6
+     - 0
+     - +9.4, +10.8
+     - 0
+     - 
+     - 
+     - hold cells: 6,062 and 7,901 top
+   * - ``hold-c2``
+     - setup margin 60 ps at the top
+     - top, both grades
+     - GDS, flow's final report
+     - +84.0, +59.3
+     - 0
+     - +7.9, +9.2
+     - 0
+     - 
+     - 
+     - 
+   * - ``hold-c3``
+     - 5324ad4 (``make r13-views``), setup margin 60 ps and hold margin 12 ps at the top
+     - both, both grades
+     - GDS, flow's final report
+     - +75.9 top at 1.06 GHz, +49.7 top at 1.15 GHz
+     - 0
+     - +8.4, +11.8
+     - 0
+     - 
+     - 3,463.5 tile at 1.06 GHz, 3,537.4 at 1.15 GHz (sign-off)
+     - hold cells: 147 and 438 tile, 6,139 and 7,917 top
+   * - ``record-1.3``
+     - 5324ad4, ``signoff run --record`` of the four release 1.3 configurations on ``hold-c3``'s layouts
+     - both, both grades
+     - full sign-off
+     - +16.3 tile, +78.7 top at 1.06 GHz; +23.4 tile, +61.0 top at 1.15 GHz
+     - 0
+     - +8.5, +9.5 at 1.06 GHz; +10.6, +11.2 at 1.15 GHz
+     - 0
+     - 0
+     - 3,463.5 and 3,537.4 tile
+     - 18,680 and 19,465 tile
 
 Records of the runs that decided something:
 
@@ -399,7 +476,8 @@ Records of the runs that decided something:
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 - ``grade-1`` to ``grade-3``: :doc:`grade_1150_closure`
 - ``release-1.2``: :doc:`release_1_2`
+- ``hold-count`` to ``hold-c3`` and ``record-1.3``: :doc:`hold_recovery`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
-``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, and for the 1.15 GHz grade from ``grade-3``; a later run's record check, and the release bars, compare its main figures with it.
+``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, for the 1.15 GHz grade from ``grade-3``, and for release 1.3 from ``record-1.3``; a later run's record check, and the release bars, compare its main figures with it.
