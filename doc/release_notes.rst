@@ -1,6 +1,78 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 lays out both grades again, at 1.06 GHz and at 1.15 GHz, with the hold padding of releases 1.1 and 1.2 taken back at its causes. Function, RTL, register map and clock gating are release 1.1's, and each grade keeps its period and release 1.1's outline, pins and pin order, so an SoC floorplan built for release 1.1 takes either grade unchanged. The scan chains of both levels now follow the clock-gate branches, and the tile counts on a hold budget of 5% of the period at its core data inputs, which the top meets with room (specification, Hold recovery). The tile's hold cells fell from 2,404 to 147 at 1.06 GHz and from 2,285 to 438 at 1.15 GHz, with the tile's hold margin back at 10 ps in both grades (run record Hold recovery of release 1.3).
+
+Exit criteria
+~~~~~~~~~~~~~
+
+The figures come from the record runs of commit 5324ad4's layouts (``record-1.3``) and the own checks on the same layouts (``checks-1.3``). One ``make signoff`` from a clean checkout has not yet been run for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - 1.06 GHz
+     - 1.15 GHz
+   * - sign-off of the tile
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF OPEN: power 4.74 mW against the goal of 4.64 mW
+   * - sign-off of the top
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL: slew 380 ps against 320 ps on three pins of one test-mode net, power 71.9 mW against 71.1 mW
+   * - release 1.1's outline, pins and pin order (``[frozen]``)
+     - kept at both levels
+     - kept at both levels
+   * - setup and hold at sign-off against release 1.1 and 1.2
+     - tile +16.3 and +8.5 ps (+13.6 and +5.2), top +78.7 and +9.5 ps (+56.9 and +8.9)
+     - tile +23.4 and +10.6 ps (+17.7 and +5.0), top +61.0 and +11.2 ps (+38.1 and +9.8)
+   * - tile hold margin in the flow
+     - 10 ps
+     - 10 ps
+   * - flat timing, hold at FF in both modes (at least +8.0 ps)
+     - +8.3 ps
+     - +11.0 ps
+   * - tile hold cells (at most 1,142)
+     - 147
+     - 438
+   * - tile utilization (at most 57.0% and 57.66%)
+     - 54.23%
+     - 55.38%
+   * - power on the workload at TT (at most release 1.1's and 1.2's)
+     - tile 4.37 mW, top 66.5 mW
+     - tile 4.74 mW, top 71.9 mW, both over
+   * - residue fault patches in the tile configuration
+     - 4 of 4 caught
+     - 4 of 4 caught
+   * - block time and verdict from the locked bench
+     - 1,386 and 26 cycles
+     - 1,386 and 26 cycles
+   * - slicing, chains and shift walks, reset, equivalence, layout checks, hand-off
+     - pass
+     - pass
+   * - releases 1.0, 1.1 and 1.2 still build
+     - ``make release-1.0-check``, ``make release-1.1-check`` and ``make release-1.2-check`` pass on the development build
+     - 
+
+Changes
+~~~~~~~
+
+- Flow: the chain order is a setting at both levels (``TILE_SCAN_ORDER``, ``TOP_SCAN_ORDER``; ``branches`` in release 1.3, bands and wedges before), as are the tile's input hold budget (``TILE_INPUT_MIN_PCT``) and the top's repair margins (``TOP_SETUP_SLACK_MARGIN`` 60 ps, ``TOP_HOLD_SLACK_MARGIN`` 12 ps). Unset, they give releases 1.0 to 1.2 byte for byte. ``make r13-views`` lays out both grades in build/release_1_3/ and build/release_1_3_1150/, and ``make r13-checks`` runs their own checks.
+- Checks: ``make hold-cells`` counts a routed level's hold cells by class and holds release 1.3's tiles to at most 1,142, half of release 1.2's; flat timing asks for 8 ps of hold (``FLAT_HOLD_MIN_PS``); the tile's floorplan check holds the links between clock-gate branches to the number of branches and chains; ``make release-1.2-check`` holds the rebuilt 1.15 GHz grade of release 1.2 to the hashes of the ``release-1.2`` run.
+- Sign-off: signoff/conv_tile_1_3.toml, signoff/conv_tile_1_3_1150.toml, signoff/santolina_conv_1_3.toml and signoff/santolina_conv_1_3_1150.toml (names ``conv_tile-1.3``, ``conv_tile-1.3-1150``, ``santolina_conv-1.3``, ``santolina_conv-1.3-1150``) include the locked limits, hold release 1.1's pins, pin order and outline by ``[frozen]``, run the four residue fault patches in both tile configurations, and take release 1.1's and 1.2's sign-off figures as goals for setup, hold, utilization and power.
+- ``make signoff`` rebuilds every release, holds releases 1.0 to 1.2 to their hashes instead of signing them off again, and signs off both grades of release 1.3. ``make signoff-1.2`` signs off release 1.1 and the 1.15 GHz grade of release 1.2 as before.
+- Test: the scan chain order changed at both levels, so test patterns must be generated again. Chain lengths are in the integration notes.
+
+Not met and not run
+~~~~~~~~~~~~~~~~~~~
+
+- The 1.15 GHz grade is not signed off: the top's slew on three pins of the net from the inverter ``_20576_`` of ``test_mode`` (no fix tried), and the power goals of tile and top, whose tile clock tree came out with 482 buffers against 413 (one layout made). All stand in signoff/pending.
+- The top's hold cells from the repair at global route (tile outputs into the spine, input ports into the FIFOs) were not recovered; the top's own scan-link cells were.
+- Power by component against release 1.1 and 1.2 is in the run record Hold recovery of release 1.3.
+
 Release 1.2
 -----------
 

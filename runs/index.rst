@@ -457,6 +457,17 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - 3,463.5 and 3,537.4 tile
      - 18,680 and 19,465 tile
+   * - ``checks-1.3``
+     - 5324ad4, ``make r13-checks`` on ``hold-c3``'s layouts in the development build
+     - both, both grades
+     - every own check of both grades: floorplan and chain order, slicing, equivalence, shift walks, layout checks, flat timing, hand-off, hold cells; all pass
+     - flat ``func`` +12.8 at 1.06 GHz, +20.5 at 1.15 GHz
+     - 0
+     - flat +8.3 and +11.0 at FF
+     - 
+     - 
+     - tile utilization 54.23% and 55.38%
+     - hold cells 147 and 438 tile
 
 Records of the runs that decided something:
 
@@ -476,7 +487,7 @@ Records of the runs that decided something:
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 - ``grade-1`` to ``grade-3``: :doc:`grade_1150_closure`
 - ``release-1.2``: :doc:`release_1_2`
-- ``hold-count`` to ``hold-c3`` and ``record-1.3``: :doc:`hold_recovery`
+- ``hold-count`` to ``hold-c3``, ``record-1.3`` and ``checks-1.3``: :doc:`hold_recovery`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 

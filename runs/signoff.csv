@@ -111,3 +111,43 @@ conv_tile-1.3-1150,setup_slack_ns,0.02338
 conv_tile-1.3-1150,synth_cells,17057
 conv_tile-1.3-1150,timed_endpoints,20846
 conv_tile-1.3-1150,wire_length_um,113760
+santolina_conv-1.3,bench_block_cycles,1386
+santolina_conv-1.3,bench_block_cycles_k8,154
+santolina_conv-1.3,bench_depth,576
+santolina_conv-1.3,bench_slots,18
+santolina_conv-1.3,bench_verdict_cycles,26
+santolina_conv-1.3,block_cycles_over_bound,-9
+santolina_conv-1.3,cell_area_um2,5718.38
+santolina_conv-1.3,core_area_um2,148657
+santolina_conv-1.3,die_area_um2,149490
+santolina_conv-1.3,excepted_endpoints,590
+santolina_conv-1.3,exceptions,18
+santolina_conv-1.3,hold_slack_ns,0.009507
+santolina_conv-1.3,max_delays_ns,10.943
+santolina_conv-1.3,period_ns,0.943
+santolina_conv-1.3,power_mw,66.5005
+santolina_conv-1.3,setup_slack_ns,0.078669
+santolina_conv-1.3,synth_cells,18946
+santolina_conv-1.3,timed_endpoints,41505
+santolina_conv-1.3,verdict_cycles_over_bound,-1
+santolina_conv-1.3,wire_length_um,807592
+santolina_conv-1.3-1150,bench_block_cycles,1386
+santolina_conv-1.3-1150,bench_block_cycles_k8,154
+santolina_conv-1.3-1150,bench_depth,576
+santolina_conv-1.3-1150,bench_slots,18
+santolina_conv-1.3-1150,bench_verdict_cycles,26
+santolina_conv-1.3-1150,block_cycles_over_bound,-9
+santolina_conv-1.3-1150,cell_area_um2,5914.8
+santolina_conv-1.3-1150,core_area_um2,148657
+santolina_conv-1.3-1150,die_area_um2,149490
+santolina_conv-1.3-1150,excepted_endpoints,590
+santolina_conv-1.3-1150,exceptions,18
+santolina_conv-1.3-1150,hold_slack_ns,0.011202
+santolina_conv-1.3-1150,max_delays_ns,10.8695
+santolina_conv-1.3-1150,period_ns,0.8695
+santolina_conv-1.3-1150,power_mw,71.9135
+santolina_conv-1.3-1150,setup_slack_ns,0.061032
+santolina_conv-1.3-1150,synth_cells,18989
+santolina_conv-1.3-1150,timed_endpoints,41473
+santolina_conv-1.3-1150,verdict_cycles_over_bound,-1
+santolina_conv-1.3-1150,wire_length_um,805661
