@@ -69,7 +69,7 @@ Changes
 Not met and not run
 ~~~~~~~~~~~~~~~~~~~
 
-- The 1.15 GHz grade is not signed off: the top's slew on three pins of the net from the inverter ``_20576_`` of ``test_mode`` (no fix tried), and the power goals of tile and top, whose tile clock tree came out with 482 buffers against 413 (one layout made). All stand in signoff/pending.
+- The 1.15 GHz grade is not signed off: the top's slew on three pins of the net from the inverter ``_20576_`` of ``test_mode``, which the flow never times because its constraints hold ``test_mode`` constant (no fix tried), and the power goals of tile and top, whose tile clock tree came out with 482 buffers against 413 (one layout made). All stand in signoff/pending.
 - The top's hold cells from the repair at global route (tile outputs into the spine, input ports into the FIFOs) were not recovered; the top's own scan-link cells were.
 - Power by component against release 1.1 and 1.2 is in the run record Hold recovery of release 1.3.
 

@@ -124,7 +124,7 @@ Worst paths
 
 At sign-off (``record-1.3``), the 1.06 GHz tile's worst setup path is the weight-buffer gate enable, ``wgt_valid`` into ``u_weights.g_buffer[1].u_gate.u_icg``, at +16.3 ps, and its worst hold is the scan link ``u_multipliers.products[193]`` to ``products[244]`` at +8.5 ps. The 1.15 GHz tile's worst setup path runs from ``scan_in[10]`` into ``u_requantizer.shift_4[0]`` at +23.4 ps in ``func`` mode, and its worst hold is the scan link ``u_requantizer.quotient_8[4]`` to ``quotient_8[3]`` at +10.6 ps. The tops' worst setup paths run from the activation port into the input FIFO, ``act_data[28]`` into ``u_act_fifo.g_entry[0]`` at +78.7 ps at 1.06 GHz and ``act_data[44]`` into ``u_act_fifo.g_entry[1]`` at +61.0 ps at 1.15 GHz, the class whose hold padding the setup margin now bounds. Their worst hold paths are scan links, ``u_checksum_lane.g_buffer[1].u_column.q[258]`` to ``q[259]`` at +9.5 ps and ``u_collector.g_entry[5].u_entry.q[93]`` to ``q[53]`` at +11.2 ps, in both modes.
 
-The 1.15 GHz top fails the slew limit at SS on the net ``_08798_``: the inverter ``_20576_`` (INVx1) of ``test_mode`` drives one load beside it and one 155 um away (``_20725_``), 380 ps against 320 ps. The flow's repair did not buffer that net, and no fix was tried.
+The 1.15 GHz top fails the slew limit at SS on the net ``_08798_``: the inverter ``_20576_`` (INVx1) of ``test_mode`` drives one load beside it and one 155 um away (``_20725_``), 380 ps against 320 ps. The net carries ``test_mode``, which the constraints of both modes hold constant by case analysis, so the flow's repair and its final report never see its slew (a timing session of the routed top with the flow's constraints reports no slew violator), while the sign-off slew check does. A trial with a slew margin of 20% in the top's repair (``hold-s1``) gave +46.3 ps of setup and +5.1 ps of hold at the flow's final report and was not taken further. No fix was tried in the release.
 
 Power
 -----
