@@ -446,6 +446,17 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 
      - 3,463.5 tile at 1.06 GHz, 3,537.4 at 1.15 GHz (sign-off)
      - hold cells: 147 and 438 tile, 6,139 and 7,917 top
+   * - ``hold-s1``
+     - 5324ad4 with a slew margin of 20% in the top's repair (``SLEW_MARGIN``), 1.15 GHz
+     - top
+     - GDS, flow's final report
+     - +46.3
+     - 0
+     - +5.1
+     - 0
+     - 
+     - 
+     - not taken further
    * - ``record-1.3``
      - 5324ad4, ``signoff run --record`` of the four release 1.3 configurations on ``hold-c3``'s layouts
      - both, both grades
@@ -487,7 +498,7 @@ Records of the runs that decided something:
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 - ``grade-1`` to ``grade-3``: :doc:`grade_1150_closure`
 - ``release-1.2``: :doc:`release_1_2`
-- ``hold-count`` to ``hold-c3``, ``record-1.3`` and ``checks-1.3``: :doc:`hold_recovery`
+- ``hold-count`` to ``hold-c3``, ``hold-s1``, ``record-1.3`` and ``checks-1.3``: :doc:`hold_recovery`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
