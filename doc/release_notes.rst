@@ -9,7 +9,7 @@ Release 1.3 lays out both grades again, at 1.06 GHz and at 1.15 GHz, with the ho
 Exit criteria
 ~~~~~~~~~~~~~
 
-The figures come from the record runs of commit 5324ad4's layouts (``record-1.3``) and the own checks on the same layouts (``checks-1.3``). One ``make signoff`` from a clean checkout has not yet been run for release 1.3.
+The figures come from one ``make signoff`` from a clean checkout of commit 43a9aed (run ``release-1.3``), whose sign-off figures equal those recorded by ``record-1.3``. Under the release bars a row of signoff/pending still fails, so the 1.15 GHz levels read SIGNOFF FAIL there.
 
 .. list-table::
    :header-rows: 1
@@ -18,10 +18,10 @@ The figures come from the record runs of commit 5324ad4's layouts (``record-1.3`
      - 1.06 GHz
      - 1.15 GHz
    * - sign-off of the tile
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF OPEN: power 4.74 mW against the goal of 4.64 mW
+     - SIGNOFF PASS, 30 checks, release bars
+     - SIGNOFF FAIL: power 4.74 mW against the goal of 4.64 mW (open in signoff/pending)
    * - sign-off of the top
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks, release bars
      - SIGNOFF FAIL: slew 380 ps against 320 ps on three pins of one test-mode net, power 71.9 mW against 71.1 mW
    * - release 1.1's outline, pins and pin order (``[frozen]``)
      - kept at both levels
@@ -54,7 +54,7 @@ The figures come from the record runs of commit 5324ad4's layouts (``record-1.3`
      - pass
      - pass
    * - releases 1.0, 1.1 and 1.2 still build
-     - ``make release-1.0-check``, ``make release-1.1-check`` and ``make release-1.2-check`` pass on the development build
+     - ``make release-1.0-check`` (24 views), ``make release-1.1-check`` (18) and ``make release-1.2-check`` (18) pass
      - 
 
 Changes

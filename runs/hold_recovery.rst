@@ -131,6 +131,20 @@ Power
 
 The 1.06 GHz tile draws 4.372 mW against 4.497 mW in release 1.1 (clock 0.859 against 0.898 mW, internal 2.532 against 2.610, switching 1.811 against 1.860, leakage 0.0287 against 0.0270). The 1.15 GHz tile draws 4.737 mW against 4.644 mW in release 1.2. Its combinational power fell (2.087 against 2.152 mW), but its clock tree came out at 482 buffers against 413 (clock power 0.973 against 0.821 mW, internal 2.750 against 2.684, switching 1.959 against 1.933, leakage 0.0287 against 0.0277). The goal of at most 4.64 mW is missed, and only this one layout of the grade was made, so the miss stands in signoff/pending with no attempt at the tree.
 
+Release run
+-----------
+
+One ``make signoff`` from a clean checkout of commit 43a9aed (``release-1.3``, 120 minutes) rebuilt releases 1.0, 1.1 and 1.2, whose views equal the hashes of their release runs (24, 18 and 18 files), laid out both grades of release 1.3 and signed off all four levels under the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS conv_tile-1.3: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF FAIL conv_tile-1.3-1150 (not signed off): 29 passed; failed: goals; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS santolina_conv-1.3: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL santolina_conv-1.3-1150 (not signed off): 28 passed; failed: electrical, levels, goals; not applicable: antenna, rebuilt, faults
+
+The record check passed at all four levels, so the layouts' figures equal ``record-1.3``'s. The release bars fail the rows of signoff/pending that the record runs showed as open. Every own check of both grades passed in the same run, with the flat timing, hold cells and hand-off folders given above.
+
 Not done
 --------
 

@@ -480,6 +480,18 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - tile utilization 54.23% and 55.38%
      - hold cells 147 and 438 tile
 
+   * - ``release-1.3``
+     - 43a9aed, ``make signoff`` from a clean checkout, release bars
+     - both, both grades
+     - releases 1.0 to 1.2 rebuilt and held to their hashes, both grades of release 1.3 laid out, sign-off of all four levels, every own check of both grades, both hand-off folders
+     - +16.3 tile, +78.7 top at 1.06 GHz; +23.4 tile, +61.0 top at 1.15 GHz (sign-off)
+     - 0
+     - +8.5, +9.5 at 1.06 GHz; +10.6, +11.2 at 1.15 GHz (sign-off)
+     - 0
+     - 0
+     - as ``record-1.3``
+     - as ``record-1.3``; SIGNOFF PASS at 1.06 GHz, FAIL at 1.15 GHz on the rows of signoff/pending
+
 Records of the runs that decided something:
 
 - ``slots-16`` and ``slots-18``: :doc:`slots`
@@ -498,7 +510,7 @@ Records of the runs that decided something:
 - ``clean-signoff``: SIGNOFF PASS for both levels and all own checks passing; the DEF and netlists of both levels equal those of ``tile-pass-3`` and ``top-pass-2``, the GDS apart from their date fields, and the recorded figures equal runs/signoff.csv
 - ``grade-1`` to ``grade-3``: :doc:`grade_1150_closure`
 - ``release-1.2``: :doc:`release_1_2`
-- ``hold-count`` to ``hold-c3``, ``hold-s1``, ``record-1.3`` and ``checks-1.3``: :doc:`hold_recovery`
+- ``hold-count`` to ``hold-c3``, ``hold-s1``, ``record-1.3``, ``checks-1.3`` and ``release-1.3``: :doc:`hold_recovery`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
