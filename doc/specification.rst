@@ -546,3 +546,86 @@ Fixes
      - hold repair keeps 60 ps of setup margin (``TOP_SETUP_SLACK_MARGIN``), so that the estimate at global route cannot pad a path below that, and the top's hold margin is 12 ps (``TOP_HOLD_SLACK_MARGIN``), since routing took about 2 ps of it on the top's scan links. The cause in the tree, the late capturing branches, is left open.
 
 The tile's hold margin in the flow is 10 ps again in both grades, and the chains stay within 500 flops on one clock each.
+
+Release 1.4: hold repair matched to sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps release 1.3's RTL, outlines, pins, chains and budgets, and changes how the flow repairs hold and electrical limits. ``make hold-trace`` and ``make hold-trace-tile`` take 16 padded endpoints of each class from ``make hold-cells`` (the 8 with the most hold cells and 8 drawn at random), run the stage that padded them again from its saved database with the repair wrapped, and report each path at both corners before the repair, right after it and at the end of the stage. They then report the same paths on the routed level with the extracted wires and sign-off's constraints, one corner a session (scan links in ``shift`` mode, since ``func`` holds ``scan_en`` at 0), and split each path into the clock arrival at the capturing register, the launch (the port's reference register or the launching clock pin), the launch arc (the tile's model or the flop), the data delay and the hold check. Slack without hold cells is the path's slack less the delay of the hold cells on it. The rerun stage inserts exactly the flow's number of hold cells (3,870 at 1.06 GHz, 4,975 at 1.15 GHz), so the traced view is the repair's own.
+
+At the top the repair at global route read the paths as follows (medians at the fast corner, ps; release 1.3's tops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Class
+     - Slack at global route without hold cells
+     - Slack after the repair
+     - Sign-off slack with hold cells
+     - Sign-off slack without hold cells
+     - Capture clock, sign-off less repair
+     - Launch, sign-off less repair
+   * - 1.06 GHz
+     - tile outputs into the spine
+     - -63.9
+     - +84.7
+     - +121.3
+     - -28.6
+     - -80.2
+     - -40.2
+   * - 1.06 GHz
+     - input ports into the FIFOs
+     - -68.6
+     - +30.6
+     - +43.8
+     - -49.7
+     - -87.4
+     - -70.7
+   * - 1.06 GHz
+     - scan links
+     - -3.6
+     - +35.6
+     - +52.3
+     - +3.6
+     - -80.8
+     - -61.4
+   * - 1.06 GHz
+     - other functional paths
+     - -2.3
+     - +47.5
+     - +57.9
+     - +6.3
+     - -80.2
+     - -57.6
+   * - 1.15 GHz
+     - tile outputs into the spine
+     - -84.8
+     - +92.8
+     - +126.0
+     - -44.9
+     - -76.0
+     - -37.3
+   * - 1.15 GHz
+     - input ports into the FIFOs
+     - -53.1
+     - +40.6
+     - +46.1
+     - -42.0
+     - -89.1
+     - -72.5
+   * - 1.15 GHz
+     - scan links
+     - -15.1
+     - +46.4
+     - +44.6
+     - +1.1
+     - -83.8
+     - -72.5
+
+Two causes stand out, and the other candidates are ruled out.
+
+- The estimate at global route puts the top's clock arrivals 76 to 89 ps later at the fast corner than extraction does (108 to 116 ps at the slow corner). The top's constraints take the platform's layer values, whose clock wires are far heavier than the extraction rules' (the tile sets M5's clock value and was within 10 ps). The error is larger at the capturing registers deep in the spine than at the tiles' clock pins and the ports' reference registers, so it makes hold look 10 to 35 ps worse at the fast corner than sign-off reads it, and 1,085 and 1,013 ends miss the 12 ps margin at global route. With the estimates taken from the extraction rules in the same rerun, the clock arrivals agree within 2 ps, slack without hold cells within 5 ps at the fast corner, and 87 and 101 ends miss.
+- The repair keeps slack in hand at ends that already meet the margin. Paths that read +10 to +30 ps before it (for example the tile output ``u_tile_1/sum_data[16]`` into ``u_spine_group0.g_tile[1].sum_data[1][16]``, +10.3 ps with no hold cell) leave it at +66 to +93 ps in its own view, with 2 to 4 cells added. Rerun with only the ends that miss the margin padded, the 1.06 GHz top's repair inserts 1,412 hold cells on the old estimates and 70 on the calibrated ones, against 3,870, and leaves the traced paths at +17 to +25 ps at the fast corner.
+- The port offsets are not at fault: the launch at the ports moves with the capture clock by the same estimate error, and agrees within 2 ps once the estimate is calibrated. The tile's fast-corner model is not at fault either: its arcs agree within 1 ps between the flow and sign-off, since each corner's view is written in a session of its own. Hold at the slow corner is met at global route on the calibrated estimate by every traced tile output and scan link, and the input ports, which need more padding in picoseconds there, are bound by the fast corner because a hold cell is about twice as slow at the slow corner.
+
+The 1.15 GHz tile's hold cells are inserted after the clock tree on placement wires. Its input ports read +8.2 ps at the fast corner and +4.5 ps at the slow corner before the repair (median), just under the 10 ps margin, and leave it at +22.2 and +38.3 ps with 17.8 ps of hold cells, where sign-off reads +7.6 and -2.8 ps without them. Its estimate agrees with sign-off within 5 ps, so this class is padded by the repair's slack in hand, not by the estimate.
