@@ -38,7 +38,8 @@ help:
 	@echo "make views       both levels of release 1.0 to GDS, then the ECO of release 1.1, with their hand-off views"
 	@echo "make tile-eco    the requantizer ECO on the routed release 1.0 tile, with its views"
 	@echo "make handoff     views, plain SDC and slicing script of both levels in build/handoff/"
-	@echo "make signoff     every release rebuilt, 1.0 to 1.2 held to their hashes, both grades of 1.3 signed off with the own checks and hand-off"
+	@echo "make signoff     every release rebuilt, 1.0 to 1.3 held to their hashes, both grades of 1.4 signed off with the own checks and hand-off"
+	@echo "make signoff-1.3 both grades of release 1.3 signed off again, with their own checks"
 	@echo "make signoff-1.2 release 1.1 and the 1.15 GHz grade of release 1.2 signed off again, with their own checks"
 	@echo "make signoff-1.0 release 1.0 rebuilt and both levels signed off under the release bars"
 
@@ -105,13 +106,20 @@ r13_make = $(MAKE) --no-print-directory BUILD=$(R13_BUILD) GRADE=1.3 $(r13_setti
 r13_1150_make = $(MAKE) --no-print-directory BUILD=$(R13_1150_BUILD) GRADE=1.3-1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) $(r13_settings) $(1)
 
-.PHONY: r13-tiles r13-views r13-checks r13-pictures
+.PHONY: r13-tiles r13-views r13-views-1060 r13-views-1150 r13-checks r13-pictures
 r13-tiles: $(TILE_ECO_FINAL)/conv_tile.def
 	$(call r13_make,tile-final tile-views)
 	$(call r13_1150_make,tile-final tile-views)
 
-r13-views: r13-tiles
+# each grade in a make of its own, so that make -j builds them side by side
+r13-views: r13-views-1060 r13-views-1150
+
+r13-views-1060: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call r13_make,tile-final tile-views)
 	$(call r13_make,top-final top-views-final)
+
+r13-views-1150: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call r13_1150_make,tile-final tile-views)
 	$(call r13_1150_make,top-final top-views-final)
 
 r13-checks:
@@ -125,6 +133,57 @@ r13-checks:
 r13-pictures:
 	$(call r13_make,pictures-routed PICTURE_TAG=_1_3)
 	$(call r13_1150_make,pictures-routed PICTURE_TAG=_1_3_1150)
+
+# release 1.4: release 1.3 laid out again in both grades with the electrical
+# repair of the nets under case analysis, a hold repair that pads only the
+# ends that miss the margin and hold repaired once more on the extracted
+# wires after detailed routing, and at the top estimates that follow the
+# extraction rules (specification, Hold recovery). the top's setup margin
+# follows each grade's goal: 70 ps at 1.06 GHz, where the goal is release
+# 1.3's +78.7 ps, and 45 ps at 1.15 GHz (+38.1 ps); its hold margin is 14 ps.
+# the 1.06 GHz tile takes the calibrated estimates too, with 18 ps of setup
+# margin to keep release 1.3's +16.3 ps, and the 1.15 GHz tile places its
+# clock gates at the centroid of their registers before the tree. each grade
+# has a build folder of its own; the hold-cell limits are release 1.3's
+# tiles and half of its tops.
+R14_BUILD := $(BUILD)/release_1_4
+R14_1150_BUILD := $(BUILD)/release_1_4_1150
+r14_settings = TILE_SOURCES=. TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspath $(TILE_ECO_FINAL)/conv_tile.def) \
+	TILE_INPUT_MIN_PCT=$(R13_INPUT_MIN_PCT) TILE_SCAN_ORDER=branches TOP_SCAN_ORDER=branches FLAT_HOLD_MIN_PS=8 \
+	ELECTRICAL_ALL_NETS=1 LAYOUT_HOLD_REPAIR_TCL=$(abspath tools/hold_repair.tcl) \
+	LAYOUT_ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl) TOP_ESTIMATES_TCL=$(abspath tools/estimates.tcl) \
+	TOP_HOLD_SLACK_MARGIN=14
+r14_make = $(MAKE) --no-print-directory BUILD=$(R14_BUILD) GRADE=1.4 $(r14_settings) \
+	TILE_ESTIMATES_TCL=$(abspath tools/estimates.tcl) TILE_SETUP_SLACK_MARGIN=18 TOP_SETUP_SLACK_MARGIN=70 \
+	HOLD_CELLS_MAX=147 HOLD_CELLS_TOP_MAX=3069 $(1)
+r14_1150_make = $(MAKE) --no-print-directory BUILD=$(R14_1150_BUILD) GRADE=1.4-1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) $(r14_settings) TILE_CTS_ROOT=centroid \
+	TOP_SETUP_SLACK_MARGIN=45 HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
+
+.PHONY: r14-views r14-views-1060 r14-views-1150 r14-checks r14-pictures
+r14-views: r14-views-1060 r14-views-1150
+
+r14-views-1060: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call r14_make,tile-final tile-views)
+	$(call r14_make,top-final top-views-final)
+
+r14-views-1150: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call r14_1150_make,tile-final tile-views)
+	$(call r14_1150_make,top-final top-views-final)
+
+R14_OWN_CHECKS = $(R13_OWN_CHECKS)
+
+r14-checks:
+	@status=0; \
+	for check in $(R14_OWN_CHECKS); do \
+	  $(call r14_make,$$check) || { echo "own check $$check of release 1.4 at 1.06 GHz: FAIL"; status=1; }; \
+	  $(call r14_1150_make,$$check) || { echo "own check $$check of release 1.4 at 1.15 GHz: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+r14-pictures:
+	$(call r14_make,pictures-routed PICTURE_TAG=_1_4)
+	$(call r14_1150_make,pictures-routed PICTURE_TAG=_1_4_1150)
 
 # pictures of the grade's routed levels, committed in doc/pictures/
 .PHONY: grade-pictures
@@ -144,34 +203,53 @@ grade-checks:
 	done; \
 	exit $$status
 
-# release 1.3: every level of every release rebuilt to GDS. releases 1.0,
-# 1.1 and 1.2 are held to the hashes of their release runs instead of being
-# signed off again, and both grades of release 1.3 get the full sign-off,
-# tiles side by side and then tops, since each top's run asks for its tile's.
-# the project's own checks of both grades follow, with their hand-off
-# folders. every step runs and the target fails if any failed. the release
-# bars compare the main figures with runs/signoff.csv, so a layout that moves
-# them is first signed off with SIGNOFF_FLAGS=--record, which writes that file.
-OWN_CHECKS := release-1.0-check release-1.1-check release-1.2-check reset-check
+# release 1.4: every level of every release rebuilt to GDS, the earlier
+# releases side by side with the new layouts (make -j). releases 1.0 to 1.3
+# are held to the hashes of their release runs instead of being signed off
+# again, and both grades of release 1.4 get the full sign-off, tiles side by
+# side and then tops, since each top's run asks for its tile's. the
+# project's own checks of both grades follow, with their hand-off folders.
+# every step runs and the target fails if any failed. the release bars
+# compare the main figures with runs/signoff.csv, so a layout that moves them
+# is first signed off with SIGNOFF_FLAGS=--record, which writes that file.
+OWN_CHECKS := release-1.0-check release-1.1-check release-1.2-check release-1.3-check reset-check
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
+REBUILD_JOBS ?= 3
 
 # runs that record write one file, runs/signoff.csv, so they go one after
 # the other
-# $(call signoff_pair,CONFIG_1060,CONFIG_1150,LEVEL)
+# $(call signoff_pair,RELEASE,CONFIG_1060,CONFIG_1150,LEVEL)
 signoff_pair = \
-	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release_1_3/$(3) > $(SIGNOFF_LOGS)/$(3)-1.3.log 2>&1 & first=$$!; \
+	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release_$(1)/$(4) > $(SIGNOFF_LOGS)/$(4)-$(1).log 2>&1 & first=$$!; \
 	$(if $(findstring --record,$(SIGNOFF_FLAGS)),wait $$first || status=1; first=;) \
-	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release_1_3_1150/$(3) > $(SIGNOFF_LOGS)/$(3)-1.3-1150.log 2>&1 & second=$$!; \
+	signoff run $(3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release_$(1)_1150/$(4) > $(SIGNOFF_LOGS)/$(4)-$(1)-1150.log 2>&1 & second=$$!; \
 	if [ -n "$$first" ]; then wait $$first || status=1; fi; wait $$second || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/$(3)-1.3.log $(SIGNOFF_LOGS)/$(3)-1.3-1150.log
+	tail -n 1 $(SIGNOFF_LOGS)/$(4)-$(1).log $(SIGNOFF_LOGS)/$(4)-$(1)-1150.log
 
-signoff: views grade-views r13-views
+.PHONY: rebuilds signoff-1.3
+rebuilds: views
+	$(MAKE) --no-print-directory -j $(REBUILD_JOBS) grade-views r13-views-1060 r13-views-1150 r14-views-1060 r14-views-1150
+
+signoff: rebuilds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(call signoff_pair,signoff/conv_tile_1_3.toml,signoff/conv_tile_1_3_1150.toml,conv_tile); \
-	$(call signoff_pair,signoff/santolina_conv_1_3.toml,signoff/santolina_conv_1_3_1150.toml,santolina_conv); \
+	$(call signoff_pair,1_4,signoff/conv_tile_1_4.toml,signoff/conv_tile_1_4_1150.toml,conv_tile); \
+	$(call signoff_pair,1_4,signoff/santolina_conv_1_4.toml,signoff/santolina_conv_1_4_1150.toml,santolina_conv); \
 	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory r14-checks || status=1; \
+	exit $$status
+
+# both grades of release 1.3 signed off as in the release-1.3 run, with
+# their own checks and hand-off folders
+signoff-1.3: views grade-views r13-views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(call signoff_pair,1_3,signoff/conv_tile_1_3.toml,signoff/conv_tile_1_3_1150.toml,conv_tile); \
+	$(call signoff_pair,1_3,signoff/santolina_conv_1_3.toml,signoff/santolina_conv_1_3_1150.toml,santolina_conv); \
+	for check in release-1.0-check release-1.1-check release-1.2-check reset-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory r13-checks || status=1; \

@@ -123,3 +123,14 @@ hold-trace-tile:
 	  --after $(TILE_TRACE_BUILD)/flow.after_repair.txt --legalized $(TILE_TRACE_BUILD)/flow.after_repair.txt \
 	  --classes $(TILE_TRACE_BUILD)/sample.classes.tsv > $(TILE_TRACE_BUILD)/conv_tile.tsv
 	python3 scripts/hold_trace.py --summary $(TILE_TRACE_BUILD)/conv_tile.tsv | tee $(TILE_TRACE_BUILD)/conv_tile.txt
+
+# the routed top with its hold cells marked, committed in doc/pictures/
+.PHONY: picture-hold-top
+picture-hold-top:
+	test -s $(HOLD_BUILD)/santolina_conv.cells.tsv || { echo "no hold cells counted in $(HOLD_BUILD): make hold-cells first"; exit 1; }
+	mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(RELEASE_TILE_FINAL)/conv_tile.lef" PICTURE_WIDTH=560 \
+	PICTURE_DEF=$(RELEASE_TOP_FINAL)/santolina_conv.def PICTURE_CELLS=$(HOLD_BUILD)/santolina_conv.cells.tsv \
+	PICTURE_PNG=doc/pictures/santolina_conv$(PICTURE_TAG)_hold_cells.png \
+	  openroad -exit -no_init -no_splash flow/common/picture_hold.tcl > $(HOLD_BUILD)/picture_top.log 2>&1 \
+	  || { tail -20 $(HOLD_BUILD)/picture_top.log; exit 1; }

@@ -1,4 +1,4 @@
-# hold cells marked on a routed tile: env PICTURE_LEFS, PICTURE_DEF,
+# hold cells marked on a routed level: env PICTURE_LEFS, PICTURE_DEF,
 # PICTURE_CELLS (the cells file of make hold-cells), PICTURE_PNG, PICTURE_WIDTH
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef

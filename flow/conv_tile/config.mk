@@ -54,10 +54,15 @@ export PRE_CTS_TCL = $(TILE_FLOW_DIR)/clock_gates.tcl
 export TILE_FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = $(or $(TILE_HOLD_SLACK_MARGIN),10)
+# with estimates from the extraction rules the repair lands where it aims,
+# so setup is repaired to TILE_SETUP_SLACK_MARGIN (ps) to keep the slack that
+# the heavier estimates left before
+export SETUP_SLACK_MARGIN = $(or $(TILE_SETUP_SLACK_MARGIN),0)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_gate.tcl
+export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_repair.tcl
 export TILE_ROUTE_GATE_SETUP_PS = -20
 # asap7 has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1
@@ -74,3 +79,13 @@ export TILE_SCAN_BUFFER = BUFx4_ASAP7_75t_R
 export TILE_SCAN_FANOUT = 12
 # bands of height (releases 1.0 to 1.2) or clock-gate branches (release 1.3)
 export TILE_SCAN_ORDER ?= bands
+
+# release 1.4's repair settings, read by the hooks
+export ELECTRICAL_ALL_NETS
+export LAYOUT_HOLD_REPAIR_TCL
+export LAYOUT_ROUTED_REPAIR_TCL
+export TILE_ESTIMATES_TCL
+# the flow keeps the repair margins from the routing stage, so the routed
+# repair gets them under names of its own
+export ROUTED_SETUP_SLACK_MARGIN = $(or $(SETUP_SLACK_MARGIN),0)
+export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -8,6 +8,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners 4_cts_before_repair
 
+# release 1.4: clock gates strong enough for their trees, and hold repair
+# that pads only the ends that miss the margin
+if {[info exists ::env(ELECTRICAL_ALL_NETS)] && $::env(ELECTRICAL_ALL_NETS) eq "1"} {
+  source [file join [file dirname [info script]] ../common/electrical.tcl]
+  repair_clock_gate_drive
+}
+if {[info exists ::env(LAYOUT_HOLD_REPAIR_TCL)] && $::env(LAYOUT_HOLD_REPAIR_TCL) ne ""} {
+  source $::env(LAYOUT_HOLD_REPAIR_TCL)
+}
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

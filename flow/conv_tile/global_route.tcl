@@ -3,3 +3,13 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
+
+# release 1.4 repairs the nets under case analysis too
+if {[info exists ::env(ELECTRICAL_ALL_NETS)] && $::env(ELECTRICAL_ALL_NETS) eq "1"} {
+  source [file join [file dirname [info script]] ../common/electrical.tcl]
+}
+
+# release 1.4: hold repair pads only the ends that miss the margin
+if {[info exists ::env(LAYOUT_HOLD_REPAIR_TCL)] && $::env(LAYOUT_HOLD_REPAIR_TCL) ne ""} {
+  source $::env(LAYOUT_HOLD_REPAIR_TCL)
+}

@@ -32,10 +32,13 @@ TILE_LAYOUT_SETTINGS := WORK_HOME=$(abspath $(TILE_BUILD)) DONT_USE_CELLS='$(ASA
 # (TILE_GATE_OUTSIDE_PCT), both read by the constraints, its hold margin
 # (TILE_HOLD_SLACK_MARGIN), rows (TILE_ROWS), pins (TILE_PIN_DEF), the
 # release 1.3 input hold budget (TILE_INPUT_MIN_PCT) and chain order
-# (TILE_SCAN_ORDER) come from the command line, which hands them to
+# (TILE_SCAN_ORDER) and release 1.4's electrical repair of held nets
+# (ELECTRICAL_ALL_NETS) and hold repair (LAYOUT_HOLD_REPAIR_TCL) come from
+# the command line, which hands them to
 # every step; every stage runs again when they change
 TILE_GRADE_SETTINGS := $(CLK_PERIOD_PS) $(TILE_GATE_OUTSIDE_PCT) $(TILE_HOLD_SLACK_MARGIN) $(TILE_ROWS) $(TILE_PIN_DEF) \
-	$(TILE_INPUT_MIN_PCT) $(TILE_SCAN_ORDER)
+	$(TILE_INPUT_MIN_PCT) $(TILE_SCAN_ORDER) $(ELECTRICAL_ALL_NETS) $(LAYOUT_HOLD_REPAIR_TCL) \
+	$(LAYOUT_ROUTED_REPAIR_TCL) $(TILE_ESTIMATES_TCL) $(TILE_SETUP_SLACK_MARGIN)
 
 .PHONY: tile-synth tile-place tile-check tile-equivalence tile-early tile-final tile-views FORCE
 
@@ -94,7 +97,7 @@ $(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
 
 # floorplan: outline, scan flops, taps and grid
 TILE_COMMON_INPUTS = $(TILE_CONFIG) flow/conv_tile/set_rc.tcl flow/common/scan.tcl flow/common/write_def.tcl \
-	tools/tools.mk flow/common/asap7.mk
+	tools/tools.mk flow/common/asap7.mk $(LAYOUT_HOLD_REPAIR_TCL) $(TILE_ESTIMATES_TCL)
 TILE_floorplan_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_COMMON_INPUTS) \
 	flow/conv_tile/outline.tcl flow/conv_tile/scan_swap.tcl flow/conv_tile/pdn.tcl
 TILE_floorplan_SETTINGS = $(ASAP7_DONT_USE)
@@ -137,22 +140,26 @@ TILE_place_detail_INPUTS = $(TILE_RESULTS)/3_4_place_resized.odb $(TILE_COMMON_I
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place_detail.sum
 	$(call tile_layout_stage,place_detail,do-3_5_place_dp do-3_place do-3_place.sdc,3_place)
 
-# clock trees, then timing repair against the port budgets of the built tree
+# clock trees, then timing repair against the port budgets of the built tree;
+# TILE_CTS_ROOT=centroid puts the core clock's gates at the centroid of their
+# registers first (clock_gates.tcl), unset it leaves them where placed
 TILE_cts_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(TILE_COMMON_INPUTS) \
 	flow/conv_tile/clock_gates.tcl flow/conv_tile/cts.tcl flow/conv_tile/corners.tcl
-TILE_cts_SETTINGS = $(TILE_CTS_ARGS)
+TILE_cts_SETTINGS = $(TILE_CTS_ARGS) $(TILE_CTS_ROOT)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sum
 	$(call tile_layout_stage,cts,do-4_1_cts do-4_cts,4_cts)
 
 # global route, which stops on overflow or on a setup miss past the gate
 TILE_global_route_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_COMMON_INPUTS) \
-	flow/conv_tile/global_route.tcl flow/conv_tile/route_gate.tcl flow/conv_tile/corners.tcl
+	flow/conv_tile/global_route.tcl flow/conv_tile/route_gate.tcl flow/conv_tile/corners.tcl \
+	flow/common/electrical.tcl
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global_route.sum
 	$(call tile_layout_stage,global_route,do-5_1_grt,5_1_grt)
 
-TILE_detail_route_INPUTS = $(TILE_RESULTS)/5_1_grt.odb $(TILE_COMMON_INPUTS)
+TILE_detail_route_INPUTS = $(TILE_RESULTS)/5_1_grt.odb $(TILE_COMMON_INPUTS) flow/conv_tile/route_repair.tcl \
+	$(LAYOUT_ROUTED_REPAIR_TCL)
 
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/detail_route.sum
 	$(call tile_layout_stage,detail_route,do-5_2_route,5_2_route)
@@ -166,7 +173,8 @@ $(TILE_RESULTS)/6_1_fill.odb: $(TILE_STAMPS)/fill.sum
 # final database, netlist, extraction and timing at each corner, with the
 # timer set as sign-off's for gates that take one net on two inputs
 TILE_final_report_INPUTS = $(TILE_RESULTS)/6_1_fill.odb $(TILE_COMMON_INPUTS) \
-	flow/conv_tile/final_timing.tcl flow/conv_tile/corners.tcl tools/timer.tcl
+	flow/conv_tile/final_timing.tcl flow/conv_tile/corners.tcl tools/timer.tcl \
+	flow/common/electrical.tcl
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final_report.sum
 	$(call tile_layout_stage,final_report,do-6_report,6_final,$(layout_timer))

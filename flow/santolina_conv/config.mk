@@ -78,9 +78,20 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export TOP_ROUTE_TOOL_TCL = $(abspath $(TOP_FLOW_DIR)/../../tools/top_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 # asap7 has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final report with the extracted wires read at each corner
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_timing.tcl
+
+# release 1.4's repair settings, read by the hooks
+export ELECTRICAL_ALL_NETS
+export TOP_ESTIMATES_TCL
+export LAYOUT_HOLD_REPAIR_TCL
+export LAYOUT_ROUTED_REPAIR_TCL
+# the flow keeps the repair margins from the routing stage, so the routed
+# repair gets them under names of its own
+export ROUTED_SETUP_SLACK_MARGIN = $(or $(SETUP_SLACK_MARGIN),0)
+export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)

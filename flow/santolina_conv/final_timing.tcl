@@ -8,3 +8,10 @@ foreach corner $::env(CORNERS) {
 report_corners 6_final
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3
+
+# slew, capacitance and fanout of every net, case analysis lifted
+if {[info exists ::env(ELECTRICAL_ALL_NETS)] && $::env(ELECTRICAL_ALL_NETS) eq "1"} {
+  source [file join [file dirname [info script]] ../common/electrical.tcl]
+  report_electrical $::env(REPORTS_DIR)/6_electrical.rpt
+  puts [read [open $::env(REPORTS_DIR)/6_electrical.rpt]]
+}

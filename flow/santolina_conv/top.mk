@@ -6,7 +6,7 @@ TOP_VIEWS := $(TOP_BUILD)/views
 TOP_RTL := rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
            $(sort $(wildcard rtl/top/*.sv)) rtl/tile/conv_tile.sv
 TOP_SDC := constraints/santolina_conv_func.sdc
-TOP_SETTINGS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/set_rc.tcl
+TOP_SETTINGS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/set_rc.tcl $(TOP_ESTIMATES_TCL) $(LAYOUT_HOLD_REPAIR_TCL)
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl scan_swap.tcl tiles.tcl pdn.tcl)
 TOP_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 
@@ -122,7 +122,7 @@ $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) 
                               flow/common/scan.tcl $(TOP_BUILD)/scan_order.txt
 	$(call top_layout,do-place)
 
-$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FLOW)/repair.tcl
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FLOW)/repair.tcl flow/common/electrical.tcl
 	$(call top_layout,do-3_6_place_repair_timing)
 
 $(foreach stage,3_3_place_gp 3_4_place_resized,$(eval $(TOP_RESULTS)/$(stage).odb: $(TOP_RESULTS)/3_5_place_dp.odb))
@@ -162,10 +162,11 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/gated_trees.tcl $(TOP_FLOW)/gate_clones.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl
 	$(call top_layout,do-4_1_cts do-4_cts,cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route_report.tcl tools/top_route.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route_report.tcl tools/top_route.tcl \
+	flow/common/electrical.tcl
 	$(call top_layout,do-5_1_grt,global_route)
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_repair.tcl $(LAYOUT_ROUTED_REPAIR_TCL)
 	$(call top_layout,do-5_2_route,detail_route)
 
 # filler cells in every free site
@@ -173,7 +174,7 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_2_route.odb
 	$(call top_layout,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc,fill)
 
 # final database, netlist, extraction and timing at each corner
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/final_timing.tcl
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/final_timing.tcl flow/common/electrical.tcl
 	$(call top_layout,do-6_report,final_report)
 
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.odb
