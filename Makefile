@@ -138,14 +138,17 @@ r13-pictures:
 # repair of the nets under case analysis, a hold repair that pads only the
 # ends that miss the margin and hold repaired once more on the extracted
 # wires after detailed routing, and at the top estimates that follow the
-# extraction rules (specification, Hold recovery). the top's setup margin
-# follows each grade's goal: 70 ps at 1.06 GHz, where the goal is release
-# 1.3's +78.7 ps, and 45 ps at 1.15 GHz (+38.1 ps); its hold margin is 14 ps.
-# the 1.06 GHz tile takes the calibrated estimates too, with 18 ps of setup
-# margin to keep release 1.3's +16.3 ps, and the 1.15 GHz tile places its
-# clock gates at the centroid of their registers before the tree. each grade
-# has a build folder of its own; the hold-cell limits are release 1.3's
-# tiles and half of its tops.
+# extraction rules (specification, Hold recovery). the top's repair keeps a
+# setup margin by grade (92 ps at 1.06 GHz, whose goal is release 1.3's
+# +78.7 ps, since hold padding on the output-ready and weight ports took up
+# to 30 ps of setup below the flow's view; 45 ps at 1.15 GHz, goal +38.1 ps),
+# a 14 ps hold margin, and 16 and 18 ps in the routed repair, since sign-off
+# read the worst ends 3 to 5 ps below the flow's extracted view. the 1.06 GHz
+# tile takes the calibrated estimates too, with 18 ps of setup margin to keep
+# release 1.3's +16.3 ps; the 1.15 GHz tile places its clock gates at the
+# centroid of their registers before the tree. each grade has a build folder
+# of its own; the hold-cell limits are release 1.3's tiles and half of its
+# tops.
 R14_BUILD := $(BUILD)/release_1_4
 R14_1150_BUILD := $(BUILD)/release_1_4_1150
 r14_settings = TILE_SOURCES=. TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspath $(TILE_ECO_FINAL)/conv_tile.def) \
@@ -154,11 +157,11 @@ r14_settings = TILE_SOURCES=. TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspat
 	LAYOUT_ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl) TOP_ESTIMATES_TCL=$(abspath tools/estimates.tcl) \
 	TOP_HOLD_SLACK_MARGIN=14
 r14_make = $(MAKE) --no-print-directory BUILD=$(R14_BUILD) GRADE=1.4 $(r14_settings) \
-	TILE_ESTIMATES_TCL=$(abspath tools/estimates.tcl) TILE_SETUP_SLACK_MARGIN=18 TOP_SETUP_SLACK_MARGIN=70 \
-	HOLD_CELLS_MAX=147 HOLD_CELLS_TOP_MAX=3069 $(1)
+	TILE_ESTIMATES_TCL=$(abspath tools/estimates.tcl) TILE_SETUP_SLACK_MARGIN=18 TOP_SETUP_SLACK_MARGIN=92 \
+	TOP_ROUTED_HOLD_MARGIN=16 HOLD_CELLS_MAX=147 HOLD_CELLS_TOP_MAX=3069 $(1)
 r14_1150_make = $(MAKE) --no-print-directory BUILD=$(R14_1150_BUILD) GRADE=1.4-1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) $(r14_settings) TILE_CTS_ROOT=centroid \
-	TOP_SETUP_SLACK_MARGIN=45 HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
+	TOP_SETUP_SLACK_MARGIN=45 TOP_ROUTED_HOLD_MARGIN=18 HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
 
 .PHONY: r14-views r14-views-1060 r14-views-1150 r14-checks r14-pictures
 r14-views: r14-views-1060 r14-views-1150

@@ -94,4 +94,6 @@ export LAYOUT_ROUTED_REPAIR_TCL
 # the flow keeps the repair margins from the routing stage, so the routed
 # repair gets them under names of its own
 export ROUTED_SETUP_SLACK_MARGIN = $(or $(SETUP_SLACK_MARGIN),0)
-export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
+# the routed repair takes TOP_ROUTED_HOLD_MARGIN (ps) where set: sign-off read
+# the top's worst ends about 5 ps below the flow's extracted view
+export ROUTED_HOLD_SLACK_MARGIN = $(or $(TOP_ROUTED_HOLD_MARGIN),$(HOLD_SLACK_MARGIN))

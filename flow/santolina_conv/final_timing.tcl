@@ -5,6 +5,16 @@ source [file join [file dirname [info script]] corners.tcl]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+# release 1.4 reads the constraints again on the extracted wires, as sign-off
+# does, so that the port delays count from the mean arrival of this layout
+if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)] && $::env(LAYOUT_ROUTED_REPAIR_TCL) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
 report_corners 6_final
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3

@@ -1,7 +1,10 @@
 # release 1.4: hold repaired again on the extracted wires of the routed level,
 # since routing moved the worst ends up to 10 ps from the estimate at global
-# route
+# route. the port delays are read again against the mean clock arrival on
+# these wires, as sign-off reads them: the register chosen after the tree sat
+# up to 10 ps early at the fast corner, which hid as much hold at the ports.
 if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)] && $::env(LAYOUT_ROUTED_REPAIR_TCL) ne ""} {
-  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source [file join [file dirname [info script]] repair_constraints.tcl]
   source $::env(LAYOUT_ROUTED_REPAIR_TCL)
 }

@@ -159,14 +159,14 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	cp $< $@
 
 # clock trees, then timing repair against the port budgets of the built tree
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/gated_trees.tcl $(TOP_FLOW)/gate_clones.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/gated_trees.tcl $(TOP_FLOW)/gate_clones.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/repair_constraints.tcl $(TOP_FLOW)/corners.tcl
 	$(call top_layout,do-4_1_cts do-4_cts,cts)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route_report.tcl tools/top_route.tcl \
 	flow/common/electrical.tcl
 	$(call top_layout,do-5_1_grt,global_route)
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_repair.tcl $(LAYOUT_ROUTED_REPAIR_TCL)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/repair_constraints.tcl $(LAYOUT_ROUTED_REPAIR_TCL)
 	$(call top_layout,do-5_2_route,detail_route)
 
 # filler cells in every free site
