@@ -207,7 +207,7 @@ grade-checks:
 	exit $$status
 
 # release 1.4: every level of every release rebuilt to GDS, the earlier
-# releases side by side with the new layouts (make -j). releases 1.0 to 1.3
+# releases side by side with the new layouts. releases 1.0 to 1.3
 # are held to the hashes of their release runs instead of being signed off
 # again, and both grades of release 1.4 get the full sign-off, tiles side by
 # side and then tops, since each top's run asks for its tile's. the
@@ -218,7 +218,6 @@ grade-checks:
 OWN_CHECKS := release-1.0-check release-1.1-check release-1.2-check release-1.3-check reset-check
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-REBUILD_JOBS ?= 3
 
 # runs that record write one file, runs/signoff.csv, so they go one after
 # the other
@@ -231,8 +230,25 @@ signoff_pair = \
 	tail -n 1 $(SIGNOFF_LOGS)/$(4)-$(1).log $(SIGNOFF_LOGS)/$(4)-$(1)-1150.log
 
 .PHONY: rebuilds signoff-1.3
+# the stage targets of the layout flow must run in order, so the rebuilds go
+# side by side as separate makes, each in its own build folder, rather than
+# under make -j; each first builds its tile, then its top
+# $(call rebuild_chain,MAKE_CALL,NAME)
+rebuild_chain = { $(call $(1),tile-final tile-views) && $(call $(1),top-final top-views-final); } \
+	> $(SIGNOFF_LOGS)/rebuild-$(2).log 2>&1 & pids="$$pids $$!";
+
 rebuilds: views
-	$(MAKE) --no-print-directory -j $(REBUILD_JOBS) grade-views r13-views-1060 r13-views-1150 r14-views-1060 r14-views-1150
+	@mkdir -p $(SIGNOFF_LOGS)
+	@pids=; \
+	$(call rebuild_chain,grade_make,1.2-1150) \
+	$(call rebuild_chain,r13_make,1.3) \
+	$(call rebuild_chain,r13_1150_make,1.3-1150) \
+	$(call rebuild_chain,r14_make,1.4) \
+	$(call rebuild_chain,r14_1150_make,1.4-1150) \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 1 $(SIGNOFF_LOGS)/rebuild-*.log; \
+	exit $$status
 
 signoff: rebuilds
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -629,3 +629,28 @@ Two causes stand out, and the other candidates are ruled out.
 - The port offsets are not at fault: the launch at the ports moves with the capture clock by the same estimate error, and agrees within 2 ps once the estimate is calibrated. The tile's fast-corner model is not at fault either: its arcs agree within 1 ps between the flow and sign-off, since each corner's view is written in a session of its own. Hold at the slow corner is met at global route on the calibrated estimate by every traced tile output and scan link, and the input ports, which need more padding in picoseconds there, are bound by the fast corner because a hold cell is about twice as slow at the slow corner.
 
 The 1.15 GHz tile's hold cells are inserted after the clock tree on placement wires. Its input ports read +8.2 ps at the fast corner and +4.5 ps at the slow corner before the repair (median), just under the 10 ps margin, and leave it at +22.2 and +38.3 ps with 17.8 ps of hold cells, where sign-off reads +7.6 and -2.8 ps without them. Its estimate agrees with sign-off within 5 ps, so this class is padded by the repair's slack in hand, not by the estimate.
+
+The 1.15 GHz tile's clock tree carries 448 buffers on the core clock against release 1.2's 378. Every clock-gate branch has the same buffers within one; all the extra ones sit on the root, between the clock pin and the 110 gates and 83 ungated registers (43 buffers in release 1.2, 110 here, 67 in the 1.06 GHz tile of release 1.3). The root tree gained a level: the gates sit one level deeper, and the 83 ungated registers hang on 21 leaf nets of 1 to 7 registers at depth 7 to 8, against 12 leaf nets at depth 6, each with its own chain of two or three buffers for balance. The gates already lie within 1 to 8 um of the centroid of their registers, and the skew limit and timing-driven skew were ruled out (the tree step rerun alone with ``-max_skew 62`` or without useful skew built the same tree). The tree builder's choice of root shape swings with small moves of the gates: on release 1.3's placement, all gates moved to their centroid gave 50 root buffers, and the same shifted by 0.54 um 74 and 87.
+
+Fixes in release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Fix
+   * - nets held constant by case analysis are not repaired or reported
+     - with ``ELECTRICAL_ALL_NETS`` the electrical repair after placement and at global route and the final report run with case analysis lifted (``flow/common/electrical.tcl``); the final report gives the worst slew, capacitance and fanout in ``6_electrical.rpt``
+   * - the top's estimate at global route reads the clock 76 to 89 ps late
+     - the top's estimates follow the kit's extraction rules (``TOP_ESTIMATES_TCL``)
+   * - the repair keeps slack in hand at ends that meet the margin
+     - hold repair pads only the ends that miss the margin (``LAYOUT_HOLD_REPAIR_TCL``), at both levels
+   * - routing moves the worst ends up to 10 ps from the estimate
+     - hold is repaired once more on the extracted wires after detailed routing, with the stage's setup margin kept (``LAYOUT_ROUTED_REPAIR_TCL``, ``flow/*/route_repair.tcl``)
+   * - the port delays count from a register chosen after the tree
+     - the routed repair and the top's final report read the constraints again on the extracted wires, as sign-off does (``flow/santolina_conv/repair_constraints.tcl``)
+   * - the 1.15 GHz tile's root tree
+     - the clock gates are placed at the centroid of their registers before the tree (``TILE_CTS_ROOT=centroid``), in this grade alone, since the same move grew release 1.2's tree from 378 to 432 buffers
+
+Three side effects of these changes were mended in the flow. The tree builder once put four large inverters on one ``ICGx1`` at the top (59 fF against 46 fF), so after the tree a clock gate over its limit takes the next drive strength. A setup repair that rebuilds a cone of logic once tied the ``wgt_valid`` port to a new gate beside its buffer, so at global route an input port that reaches logic other than buffers and inverters gets a buffer in front of all its loads, and the routed repair rebuilds no logic. With the calibrated estimates the repair lands where it aims, so the 1.06 GHz tile, whose goal is release 1.3's +16.3 ps, repairs setup to an 18 ps margin, and the top keeps a setup margin by grade (92 ps at 1.06 GHz, whose worst paths are the output-ready and weight ports with hold cells on them, and 45 ps at 1.15 GHz). The top's hold margin is 14 ps, and 16 and 18 ps in the routed repair, since sign-off read the worst ends 3 to 5 ps below the flow's extracted view.
