@@ -626,7 +626,7 @@ Two causes stand out, and the other candidates are ruled out.
 
 - The estimate at global route puts the top's clock arrivals 76 to 89 ps later at the fast corner than extraction does (108 to 116 ps at the slow corner). The top's constraints take the platform's layer values, whose clock wires are far heavier than the extraction rules' (the tile sets M5's clock value and was within 10 ps). The error is larger at the capturing registers deep in the spine than at the tiles' clock pins and the ports' reference registers, so it makes hold look 10 to 35 ps worse at the fast corner than sign-off reads it, and 1,085 and 1,013 ends miss the 12 ps margin at global route. With the estimates taken from the extraction rules in the same rerun, the clock arrivals agree within 2 ps, slack without hold cells within 5 ps at the fast corner, and 87 and 101 ends miss.
 - The repair keeps slack in hand at ends that already meet the margin. Paths that read +10 to +30 ps before it (for example the tile output ``u_tile_1/sum_data[16]`` into ``u_spine_group0.g_tile[1].sum_data[1][16]``, +10.3 ps with no hold cell) leave it at +66 to +93 ps in its own view, with 2 to 4 cells added. Rerun with only the ends that miss the margin padded, the 1.06 GHz top's repair inserts 1,412 hold cells on the old estimates and 70 on the calibrated ones, against 3,870, and leaves the traced paths at +17 to +25 ps at the fast corner.
-- The port offsets are not at fault: the launch at the ports moves with the capture clock by the same estimate error, and agrees within 2 ps once the estimate is calibrated. The tile's fast-corner model is not at fault either: its arcs agree within 1 ps between the flow and sign-off, since each corner's view is written in a session of its own. Hold at the slow corner is met at global route on the calibrated estimate by every traced tile output and scan link, and the input ports, which need more padding in picoseconds there, are bound by the fast corner because a hold cell is about twice as slow at the slow corner.
+- The port offsets are not at fault: the launch at the ports moves with the capture clock by the same estimate error, and agrees within 2 ps once the estimate is calibrated. The tile's fast-corner model is not at fault either: its arcs agree between the flow and sign-off within 1 ps at the fast corner at the median, within 3.8 ps on every traced path at that corner and within 8 ps at the slow corner, since each corner's view is written in a session of its own. Hold at the slow corner is met at global route on the calibrated estimate by every traced tile output and scan link, and the input ports, which need more padding in picoseconds there, are bound by the fast corner because a hold cell is about twice as slow at the slow corner.
 
 The 1.15 GHz tile's hold cells are inserted after the clock tree on placement wires. Its input ports read +8.2 ps at the fast corner and +4.5 ps at the slow corner before the repair (median), just under the 10 ps margin, and leave it at +22.2 and +38.3 ps with 17.8 ps of hold cells, where sign-off reads +7.6 and -2.8 ps without them. Its estimate agrees with sign-off within 5 ps, so this class is padded by the repair's slack in hand, not by the estimate.
 

@@ -21,7 +21,9 @@ figure = "period_ns"
 max = 0.943
 
 # release 1.4's own targets: no worse than release 1.3's sign-off in setup
-# and hold (+16.3 and +8.5 ps), utilization and workload power
+# and hold (+16.3 and +8.5 ps), utilization and workload power. sign-off
+# reads release 1.3's utilization as 54.70%, where the layout checks give
+# 54.23% for the same layout
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0163
@@ -32,7 +34,7 @@ min = 0.0085
 
 [[goal]]
 figure = "utilisation_pct"
-max = 54.23
+max = 54.70
 
 [[goal]]
 figure = "power_mw"

@@ -47,6 +47,21 @@ proc ::report_electrical {file} {
       puts $report $text
     }
   }
+
+  # the libraries and limits give no fanout limit, so the largest is named
+  set largest 0
+  set widest ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > $largest} {
+      set largest $loads
+      set widest [$net getName]
+    }
+  }
+  puts $report "largest fanout $largest on $widest"
   close $report
 }
 
