@@ -17,6 +17,78 @@ conv_tile,setup_slack_ns,0.014079
 conv_tile,synth_cells,16358
 conv_tile,timed_endpoints,20810
 conv_tile,wire_length_um,110812
+conv_tile-1.3,bench_block_cycles,1386
+conv_tile-1.3,bench_block_cycles_k8,154
+conv_tile-1.3,bench_depth,576
+conv_tile-1.3,bench_slots,18
+conv_tile-1.3,bench_verdict_cycles,26
+conv_tile-1.3,cell_area_um2,3463.49
+conv_tile-1.3,core_area_um2,6387.21
+conv_tile-1.3,die_area_um2,6737.13
+conv_tile-1.3,excepted_endpoints,572
+conv_tile-1.3,exceptions,12
+conv_tile-1.3,hold_slack_ns,0.008521
+conv_tile-1.3,max_delays_ns,10.943
+conv_tile-1.3,period_ns,0.943
+conv_tile-1.3,power_mw,4.37162
+conv_tile-1.3,setup_slack_ns,0.016267
+conv_tile-1.3,synth_cells,16623
+conv_tile-1.3,timed_endpoints,20846
+conv_tile-1.3,wire_length_um,111770
+conv_tile-1.3-1150,bench_block_cycles,1386
+conv_tile-1.3-1150,bench_block_cycles_k8,154
+conv_tile-1.3-1150,bench_depth,576
+conv_tile-1.3-1150,bench_slots,18
+conv_tile-1.3-1150,bench_verdict_cycles,26
+conv_tile-1.3-1150,cell_area_um2,3537.43
+conv_tile-1.3-1150,core_area_um2,6387.21
+conv_tile-1.3-1150,die_area_um2,6737.13
+conv_tile-1.3-1150,excepted_endpoints,572
+conv_tile-1.3-1150,exceptions,12
+conv_tile-1.3-1150,hold_slack_ns,0.010634
+conv_tile-1.3-1150,max_delays_ns,10.8695
+conv_tile-1.3-1150,period_ns,0.8695
+conv_tile-1.3-1150,power_mw,4.73699
+conv_tile-1.3-1150,setup_slack_ns,0.02338
+conv_tile-1.3-1150,synth_cells,17057
+conv_tile-1.3-1150,timed_endpoints,20846
+conv_tile-1.3-1150,wire_length_um,113760
+conv_tile-1.4,bench_block_cycles,1386
+conv_tile-1.4,bench_block_cycles_k8,154
+conv_tile-1.4,bench_depth,576
+conv_tile-1.4,bench_slots,18
+conv_tile-1.4,bench_verdict_cycles,26
+conv_tile-1.4,cell_area_um2,3457.06
+conv_tile-1.4,core_area_um2,6387.21
+conv_tile-1.4,die_area_um2,6737.13
+conv_tile-1.4,excepted_endpoints,572
+conv_tile-1.4,exceptions,12
+conv_tile-1.4,hold_slack_ns,0.009226
+conv_tile-1.4,max_delays_ns,10.943
+conv_tile-1.4,period_ns,0.943
+conv_tile-1.4,power_mw,4.33313
+conv_tile-1.4,setup_slack_ns,0.016604
+conv_tile-1.4,synth_cells,16623
+conv_tile-1.4,timed_endpoints,20846
+conv_tile-1.4,wire_length_um,110311
+conv_tile-1.4-1150,bench_block_cycles,1386
+conv_tile-1.4-1150,bench_block_cycles_k8,154
+conv_tile-1.4-1150,bench_depth,576
+conv_tile-1.4-1150,bench_slots,18
+conv_tile-1.4-1150,bench_verdict_cycles,26
+conv_tile-1.4-1150,cell_area_um2,3511.61
+conv_tile-1.4-1150,core_area_um2,6387.21
+conv_tile-1.4-1150,die_area_um2,6737.13
+conv_tile-1.4-1150,excepted_endpoints,572
+conv_tile-1.4-1150,exceptions,12
+conv_tile-1.4-1150,hold_slack_ns,0.009061
+conv_tile-1.4-1150,max_delays_ns,10.8695
+conv_tile-1.4-1150,period_ns,0.8695
+conv_tile-1.4-1150,power_mw,4.597
+conv_tile-1.4-1150,setup_slack_ns,0.022737
+conv_tile-1.4-1150,synth_cells,17057
+conv_tile-1.4-1150,timed_endpoints,20846
+conv_tile-1.4-1150,wire_length_um,112764
 conv_tile-1150,bench_block_cycles,1386
 conv_tile-1150,bench_block_cycles_k8,154
 conv_tile-1150,bench_depth,576
@@ -55,62 +127,6 @@ santolina_conv,synth_cells,18946
 santolina_conv,timed_endpoints,41519
 santolina_conv,verdict_cycles_over_bound,-1
 santolina_conv,wire_length_um,806436
-santolina_conv-1150,bench_block_cycles,1386
-santolina_conv-1150,bench_block_cycles_k8,154
-santolina_conv-1150,bench_depth,576
-santolina_conv-1150,bench_slots,18
-santolina_conv-1150,bench_verdict_cycles,26
-santolina_conv-1150,block_cycles_over_bound,-9
-santolina_conv-1150,cell_area_um2,5936.41
-santolina_conv-1150,core_area_um2,148657
-santolina_conv-1150,die_area_um2,149490
-santolina_conv-1150,excepted_endpoints,590
-santolina_conv-1150,exceptions,18
-santolina_conv-1150,hold_slack_ns,0.009795
-santolina_conv-1150,max_delays_ns,10.8695
-santolina_conv-1150,period_ns,0.8695
-santolina_conv-1150,power_mw,71.0859
-santolina_conv-1150,setup_slack_ns,0.038148
-santolina_conv-1150,synth_cells,18989
-santolina_conv-1150,timed_endpoints,41481
-santolina_conv-1150,verdict_cycles_over_bound,-1
-santolina_conv-1150,wire_length_um,814148
-conv_tile-1.3,bench_block_cycles,1386
-conv_tile-1.3,bench_block_cycles_k8,154
-conv_tile-1.3,bench_depth,576
-conv_tile-1.3,bench_slots,18
-conv_tile-1.3,bench_verdict_cycles,26
-conv_tile-1.3,cell_area_um2,3463.49
-conv_tile-1.3,core_area_um2,6387.21
-conv_tile-1.3,die_area_um2,6737.13
-conv_tile-1.3,excepted_endpoints,572
-conv_tile-1.3,exceptions,12
-conv_tile-1.3,hold_slack_ns,0.008521
-conv_tile-1.3,max_delays_ns,10.943
-conv_tile-1.3,period_ns,0.943
-conv_tile-1.3,power_mw,4.37162
-conv_tile-1.3,setup_slack_ns,0.016267
-conv_tile-1.3,synth_cells,16623
-conv_tile-1.3,timed_endpoints,20846
-conv_tile-1.3,wire_length_um,111770
-conv_tile-1.3-1150,bench_block_cycles,1386
-conv_tile-1.3-1150,bench_block_cycles_k8,154
-conv_tile-1.3-1150,bench_depth,576
-conv_tile-1.3-1150,bench_slots,18
-conv_tile-1.3-1150,bench_verdict_cycles,26
-conv_tile-1.3-1150,cell_area_um2,3537.43
-conv_tile-1.3-1150,core_area_um2,6387.21
-conv_tile-1.3-1150,die_area_um2,6737.13
-conv_tile-1.3-1150,excepted_endpoints,572
-conv_tile-1.3-1150,exceptions,12
-conv_tile-1.3-1150,hold_slack_ns,0.010634
-conv_tile-1.3-1150,max_delays_ns,10.8695
-conv_tile-1.3-1150,period_ns,0.8695
-conv_tile-1.3-1150,power_mw,4.73699
-conv_tile-1.3-1150,setup_slack_ns,0.02338
-conv_tile-1.3-1150,synth_cells,17057
-conv_tile-1.3-1150,timed_endpoints,20846
-conv_tile-1.3-1150,wire_length_um,113760
 santolina_conv-1.3,bench_block_cycles,1386
 santolina_conv-1.3,bench_block_cycles_k8,154
 santolina_conv-1.3,bench_depth,576
@@ -151,3 +167,63 @@ santolina_conv-1.3-1150,synth_cells,18989
 santolina_conv-1.3-1150,timed_endpoints,41473
 santolina_conv-1.3-1150,verdict_cycles_over_bound,-1
 santolina_conv-1.3-1150,wire_length_um,805661
+santolina_conv-1.4,bench_block_cycles,1386
+santolina_conv-1.4,bench_block_cycles_k8,154
+santolina_conv-1.4,bench_depth,576
+santolina_conv-1.4,bench_slots,18
+santolina_conv-1.4,bench_verdict_cycles,26
+santolina_conv-1.4,block_cycles_over_bound,-9
+santolina_conv-1.4,cell_area_um2,4954.66
+santolina_conv-1.4,core_area_um2,148657
+santolina_conv-1.4,die_area_um2,149490
+santolina_conv-1.4,excepted_endpoints,590
+santolina_conv-1.4,exceptions,18
+santolina_conv-1.4,hold_slack_ns,0.011208
+santolina_conv-1.4,max_delays_ns,10.943
+santolina_conv-1.4,period_ns,0.943
+santolina_conv-1.4,power_mw,64.678
+santolina_conv-1.4,setup_slack_ns,0.094126
+santolina_conv-1.4,synth_cells,18946
+santolina_conv-1.4,timed_endpoints,41463
+santolina_conv-1.4,verdict_cycles_over_bound,-1
+santolina_conv-1.4,wire_length_um,783578
+santolina_conv-1.4-1150,bench_block_cycles,1386
+santolina_conv-1.4-1150,bench_block_cycles_k8,154
+santolina_conv-1.4-1150,bench_depth,576
+santolina_conv-1.4-1150,bench_slots,18
+santolina_conv-1.4-1150,bench_verdict_cycles,26
+santolina_conv-1.4-1150,block_cycles_over_bound,-9
+santolina_conv-1.4-1150,cell_area_um2,5104.88
+santolina_conv-1.4-1150,core_area_um2,148657
+santolina_conv-1.4-1150,die_area_um2,149490
+santolina_conv-1.4-1150,excepted_endpoints,590
+santolina_conv-1.4-1150,exceptions,18
+santolina_conv-1.4-1150,hold_slack_ns,0.007051
+santolina_conv-1.4-1150,max_delays_ns,10.8695
+santolina_conv-1.4-1150,period_ns,0.8695
+santolina_conv-1.4-1150,power_mw,69.0946
+santolina_conv-1.4-1150,setup_slack_ns,0.05345
+santolina_conv-1.4-1150,synth_cells,18989
+santolina_conv-1.4-1150,timed_endpoints,41471
+santolina_conv-1.4-1150,verdict_cycles_over_bound,-1
+santolina_conv-1.4-1150,wire_length_um,777802
+santolina_conv-1150,bench_block_cycles,1386
+santolina_conv-1150,bench_block_cycles_k8,154
+santolina_conv-1150,bench_depth,576
+santolina_conv-1150,bench_slots,18
+santolina_conv-1150,bench_verdict_cycles,26
+santolina_conv-1150,block_cycles_over_bound,-9
+santolina_conv-1150,cell_area_um2,5936.41
+santolina_conv-1150,core_area_um2,148657
+santolina_conv-1150,die_area_um2,149490
+santolina_conv-1150,excepted_endpoints,590
+santolina_conv-1150,exceptions,18
+santolina_conv-1150,hold_slack_ns,0.009795
+santolina_conv-1150,max_delays_ns,10.8695
+santolina_conv-1150,period_ns,0.8695
+santolina_conv-1150,power_mw,71.0859
+santolina_conv-1150,setup_slack_ns,0.038148
+santolina_conv-1150,synth_cells,18989
+santolina_conv-1150,timed_endpoints,41481
+santolina_conv-1150,verdict_cycles_over_bound,-1
+santolina_conv-1150,wire_length_um,814148
