@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 lays out both grades again with the flow's hold and electrical repair matched to sign-off. Function, RTL, register map, clock gating, scan chain lengths and the tile's input hold budget are release 1.3's, and each grade keeps its period and release 1.1's outline, pins and pin order. The electrical repair and the final report now see the nets that the constraints hold constant (``test_mode``, and ``scan_en`` in functional mode), the top estimates its wires from the kit's extraction rules, hold repair pads only the ends that miss the margin, and hold is repaired once more on the extracted wires after routing, against port delays read on those wires as sign-off reads them (specification, Hold recovery). The tops hold 1,746 and 2,599 hold cells against release 1.3's 6,139 and 7,917, and the tiles 66 and 122 against 147 and 438 (run record Hold repair of release 1.4). The 1.15 GHz tile places its clock gates at the centroid of their registers before the tree, which took its root tree from 110 buffers to 50 and its power under release 1.2's.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+The figures come from ``record-1.4`` and from one ``make signoff`` from a clean checkout of commit a84fad4 (run ``release-1.4``), which laid out the same layouts byte for byte. When the release landed the tiles' sign-offs had passed and the tops' had passed 28 checks each with drc, levels, goals and record still running; the own checks ran from the same checkout and passed. Under the release bars a row of signoff/pending still fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - 1.06 GHz
+     - 1.15 GHz
+   * - sign-off of the tile
+     - SIGNOFF PASS, 30 checks, release bars
+     - SIGNOFF PASS, 30 checks, release bars
+   * - sign-off of the top
+     - 28 checks passed when the release landed, with drc, levels, goals and record still running in ``release-1.4``; ``record-1.4`` on the same layout passed every check but levels, which followed the tile's utilization goal since set to sign-off's own figure
+     - 28 checks passed when the release landed, with drc, levels, goals and record still running in ``release-1.4``; the hold goal (+7.1 ps against +9.8 ps) is open in signoff/pending, so the release bars fail it
+   * - release 1.1's outline, pins and pin order (``[frozen]``)
+     - kept at both levels
+     - kept at both levels
+   * - setup and hold at sign-off against release 1.3
+     - tile +16.6 and +9.2 ps (+16.3 and +8.5), top +94.1 and +11.2 ps (+78.7 and +9.5)
+     - tile +22.7 and +9.1 ps (+23.4 and +10.6; goals +17.7 and +5.0), top +53.5 and +7.1 ps (+61.0 and +11.2; goals +38.1 and +9.8)
+   * - workload power at TT against release 1.3
+     - tile 4.333 mW (4.372), top 64.7 mW (66.5)
+     - tile 4.597 mW (4.737; goal 4.64), top 69.1 mW (71.9; goal 71.1)
+   * - hold cells, tile and top (tile no more than release 1.3's, top at most half)
+     - 66 and 1,746 (147 and 6,139)
+     - 122 and 2,599 (438 and 7,917)
+   * - flat timing, hold at FF in both modes (at least +8.0 ps)
+     - +10.2 ps
+     - +8.2 ps
+   * - slew, capacitance and fanout with case analysis lifted, flow's final report
+     - no violation at either level
+     - no violation at either level
+
+Power by component (sign-off, TT, workload; release 1.3 in brackets), in mW. Internal, switching and leakage power add up to the total; clock power is the part of the first two drawn in the clock network.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - tile, 1.06 GHz
+     - 0.838 (0.859)
+     - 2.502 (2.532)
+     - 1.806 (1.811)
+     - 0.0245 (0.0287)
+     - 4.333 (4.372)
+   * - tile, 1.15 GHz
+     - 0.878 (0.973)
+     - 2.651 (2.750)
+     - 1.923 (1.959)
+     - 0.0232 (0.0287)
+     - 4.597 (4.737)
+   * - top's own cells, 1.06 GHz
+     - 3.274
+     - 6.879
+     - 5.759
+     - 0.0426
+     - 12.68 (14.0)
+   * - top's own cells, 1.15 GHz
+     - 3.906
+     - 7.785
+     - 6.085
+     - 0.0614
+     - 13.93 (15.1)
+
+The tops count each tile with its own run's power: 12 x 4.333 mW and 12 x 4.597 mW.
+
+Changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains keep their numbers, clocks, ports and lengths, but their order is new at both levels, so test patterns must be generated again from the release's netlists. The hand-off constraints are unchanged. The hand-off folders are ``build/release_1_4/handoff/`` and ``build/release_1_4_1150/handoff/``.
+
 Release 1.3
 -----------
 

@@ -178,3 +178,61 @@ The tops' hold cells fell by 72% and 67%, within the goals of 3,069 and 3,958. T
 .. image:: ../doc/pictures/santolina_conv_1_4_1150_hold_cells.png
    :width: 280
    :alt: release 1.4's routed top at 1.15 GHz with its 2,599 hold cells marked
+
+Worst paths
+-----------
+
+At sign-off (``record-1.4``), the 1.06 GHz tile's worst setup path is again the weight-buffer gate enable, ``wgt_valid`` into ``u_weights.g_buffer[1].u_gate.u_icg``, at +16.6 ps, and its worst hold a scan link in the accumulators, ``u_accumulators.g_slot[9].g_bank[2].acc_q[23]`` to ``acc_q[24]``, at +9.2 ps. The 1.15 GHz tile's worst setup path runs from ``u_requantizer.offset_sum_9[37]`` to ``sum_residue_10[0]`` at +22.7 ps, and its worst hold from ``scan_in[1]`` into ``u_weights.g_buffer[1].g_channel[3].g_input[2].weight_q[0]`` at +9.1 ps. The 1.06 GHz top's worst setup path runs from ``out_ready`` into the enable of ``u_collector.g_entry[1].u_entry.u_gate.u_icg_copy_1`` at +94.1 ps, and its worst hold is the ring link ``u_ring_node.ring_out_data[7]`` to ``ring_out_data[3]`` at +11.2 ps. The 1.15 GHz top's worst setup path runs from ``act_data[34]`` into ``u_act_fifo.g_entry[0]`` at +53.5 ps, and its worst hold from ``wgt_data[246]`` into ``u_wgt_fifo.g_entry[0]`` at +7.1 ps, the open goal of signoff/pending. The flow's own final report read that path at +8.5 ps, and its repair after routing at +15 ps or more.
+
+Power
+-----
+
+Power on the workload at TT (sign-off, ``record-1.4``; release 1.3 in brackets), in mW. Internal, switching and leakage power add up to the total; clock power is the part of the first two drawn in the clock network.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - tile, 1.06 GHz
+     - 0.838 (0.859)
+     - 2.502 (2.532)
+     - 1.806 (1.811)
+     - 0.0245 (0.0287)
+     - 4.333 (4.372)
+   * - tile, 1.15 GHz
+     - 0.878 (0.973)
+     - 2.651 (2.750)
+     - 1.923 (1.959)
+     - 0.0232 (0.0287)
+     - 4.597 (4.737)
+   * - top's own cells, 1.06 GHz
+     - 3.274
+     - 6.879
+     - 5.759
+     - 0.0426
+     - 12.68 (14.0)
+   * - top's own cells, 1.15 GHz
+     - 3.906
+     - 7.785
+     - 6.085
+     - 0.0614
+     - 13.93 (15.1)
+
+The tops total 64.68 and 69.09 mW with twelve tiles each (66.50 and 71.91 in release 1.3). The 1.15 GHz tile's clock power fell with its root tree (398 buffers on the core clock against 448), and the tops' own cells by their hold cells (4,393 and 5,318 fewer).
+
+Electrical repair
+-----------------
+
+With case analysis lifted, the flow's final report reads no slew, capacitance or fanout violation at either level of either grade (``6_electrical.rpt``; the largest fanout at the 1.15 GHz top is 46). On release 1.3's 1.15 GHz top the same report, seen to fail, lists the three pins of the ``test_mode`` net at up to 378 ps against 320 ps, which the flow's report with the constraints' case analysis did not show.
+
+Not run or left open
+--------------------
+
+- The 1.15 GHz top's hold goal is open (signoff/pending). A hold repair whose port reference follows the fast corner alone was not tried.
+- The hold trace was run on release 1.3's layouts, not again on release 1.4's; release 1.4's class counts come from ``make hold-cells``.
+- ``hold-d2`` and ``hold-d4`` were not taken to sign-off, and the tops of ``hold-d1`` to ``hold-d7`` were timed at sign-off (slack and electrical) but not measured for power before ``record-1.4``, apart from ``hold-d5``'s 1.15 GHz top without its tiles.

@@ -491,6 +491,83 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - as ``record-1.3``
      - as ``record-1.3``; SIGNOFF PASS at 1.06 GHz, FAIL at 1.15 GHz on the rows of signoff/pending
+   * - ``hold-trace-1.3``
+     - working tree between afa969c and 76fa5a6, ``make hold-trace`` and ``make hold-trace-tile`` on release 1.3's layouts, with reruns of the top's global route
+     - both, both grades
+     - rerun of the repair stage, sign-off timing of traced paths
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,085 and 1,013 ends under the margin at global route; 87 and 101 on calibrated estimates
+   * - ``tree-1150``
+     - release 1.3's 1.15 GHz tile, the tree step rerun alone
+     - tile, 1.15 GHz
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 448 buffers as placed, 398 with the gates at their centroid
+   * - ``hold-d1``
+     - working tree after 96cff3e: electrical repair with case analysis lifted, calibrated estimates and missed-end hold repair at both levels
+     - both, both grades
+     - GDS, sign-off slack, electrical and tile power
+     - +7.5 / +11.3 tile, +72.6 / +70.3 top
+     - 0
+     - +8.6 / +8.9 tile, +5.4 / +4.3 top
+     - 0
+     - 
+     - 
+     - hold cells 95 / 76 tile, 2,401 / 1,287 top; slew miss below an overloaded clock gate at 1.06 GHz
+   * - ``hold-d3``
+     - tiles on their own estimates, gates at their centroid at 1.15 GHz; tops with margins 70 / 45 ps setup, 18 ps hold
+     - both, both grades
+     - GDS, sign-off slack, electrical and tile power
+     - +16.2 / +22.7 tile, +128.3 / +65.8 top
+     - 0
+     - +7.7 / +3.5 tile, +11.6 / +2.2 top
+     - 0
+     - 
+     - 
+     - tile 4.372 / 4.597 mW; port buffer missing on ``wgt_valid`` at 1.06 GHz
+   * - ``hold-d5`` to ``hold-d7``
+     - hold repaired again after routing, port buffers mended, the 1.06 GHz tile on calibrated estimates with 18 ps setup margin, port delays read again on the extracted wires
+     - both, both grades
+     - GDS, sign-off slack and tile power
+     - +16.6 / +22.7 tile, +61.0 / +53.5 top
+     - 0
+     - +9.2 / +9.1 tile, +10.7 / +8.6 top
+     - 0
+     - 
+     - 
+     - tile 4.333 / 4.597 mW
+   * - ``record-1.4``
+     - a84fad4's configurations, ``signoff run --record`` of the four release 1.4 configurations on the layouts of ``make r14-views`` (6723ed3's flow)
+     - both, both grades
+     - full sign-off
+     - +16.6 tile, +94.1 top at 1.06 GHz; +22.7 tile, +53.5 top at 1.15 GHz
+     - 0
+     - +9.2, +11.2 at 1.06 GHz; +9.1, +7.1 at 1.15 GHz
+     - 0
+     - 0
+     - 3,457.1 and 3,511.6 tile
+     - hold cells 66 and 122 tile, 1,746 and 2,599 top; FAIL at 1.06 GHz on the tile's utilization goal (since set to sign-off's own figure of release 1.3) and so the top's levels; FAIL at 1.15 GHz on the top's hold goal
+   * - ``release-1.4``
+     - a84fad4, ``make signoff`` from a clean checkout, release bars
+     - both, both grades
+     - releases 1.0 to 1.3 rebuilt and held to their hashes, both grades of release 1.4 laid out equal to ``record-1.4``, the tiles signed off; the tops' sign-offs past 28 checks when the release landed; own checks of both grades from the same checkout, all passing
+     - as ``record-1.4``
+     - 0
+     - as ``record-1.4``
+     - 0
+     - 0
+     - as ``record-1.4``
+     - SIGNOFF PASS for both tiles under the release bars; tops running (drc, levels, goals, record) at landing; hold cells 66, 122, 1,746, 2,599
 
 Records of the runs that decided something:
 
@@ -511,7 +588,8 @@ Records of the runs that decided something:
 - ``grade-1`` to ``grade-3``: :doc:`grade_1150_closure`
 - ``release-1.2``: :doc:`release_1_2`
 - ``hold-count`` to ``hold-c3``, ``hold-s1``, ``record-1.3``, ``checks-1.3`` and ``release-1.3``: :doc:`hold_recovery`
+- ``hold-trace-1.3``, ``tree-1150``, ``hold-d1`` to ``hold-d7``, ``final-1.4``, ``record-1.4`` and ``release-1.4``: :doc:`hold_repair_1_4`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
-``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, for the 1.15 GHz grade from ``grade-3``, and for release 1.3 from ``record-1.3``; a later run's record check, and the release bars, compare its main figures with it.
+``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, for the 1.15 GHz grade from ``grade-3``, for release 1.3 from ``record-1.3``, and for release 1.4 from ``record-1.4``; a later run's record check, and the release bars, compare its main figures with it.
