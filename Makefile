@@ -12,6 +12,7 @@ include tests/tests.mk
 include tests/layout_checks.mk
 include tests/flat_timing.mk
 include tests/hold_cells.mk
+include tests/port_slack.mk
 include tb/tb.mk
 include model/protocol/model.mk
 
@@ -188,6 +189,59 @@ r14-pictures:
 	$(call r14_make,pictures-routed PICTURE_TAG=_1_4)
 	$(call r14_1150_make,pictures-routed PICTURE_TAG=_1_4_1150)
 
+# release 1.5: release 1.4 laid out again in both grades with the port
+# delays of every stage's repair and of the final report taken from each
+# corner's own reference register, hold from the fast corner's and setup
+# from the slow corner's, and output delays counted from that register's
+# arrival as sign-off counts it (specification, Port timing by corner).
+# margins and limits are release 1.4's.
+R15_BUILD := $(BUILD)/release_1_5
+R15_1150_BUILD := $(BUILD)/release_1_5_1150
+r15_settings = $(r14_settings) PORT_REFERENCE_BY_CORNER=1 PORT_OUTPUT_TIMING_TCL=$(abspath tools/output_delays.tcl)
+r15_make = $(MAKE) --no-print-directory BUILD=$(R15_BUILD) GRADE=1.5 $(r15_settings) \
+	TILE_ESTIMATES_TCL=$(abspath tools/estimates.tcl) TILE_SETUP_SLACK_MARGIN=18 TOP_SETUP_SLACK_MARGIN=92 \
+	TOP_ROUTED_HOLD_MARGIN=16 HOLD_CELLS_MAX=147 HOLD_CELLS_TOP_MAX=3069 $(1)
+r15_1150_make = $(MAKE) --no-print-directory BUILD=$(R15_1150_BUILD) GRADE=1.5-1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) $(r15_settings) TILE_CTS_ROOT=centroid \
+	TOP_SETUP_SLACK_MARGIN=45 TOP_ROUTED_HOLD_MARGIN=18 HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
+
+.PHONY: r15-views r15-views-1060 r15-views-1150 r15-checks r15-pictures
+r15-views: r15-views-1060 r15-views-1150
+
+r15-views-1060: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call r15_make,tile-final tile-views)
+	$(call r15_make,top-final top-views-final)
+
+r15-views-1150: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call r15_1150_make,tile-final tile-views)
+	$(call r15_1150_make,top-final top-views-final)
+
+R15_OWN_CHECKS = $(R13_OWN_CHECKS)
+
+r15-checks:
+	@status=0; \
+	for check in $(R15_OWN_CHECKS); do \
+	  $(call r15_make,$$check) || { echo "own check $$check of release 1.5 at 1.06 GHz: FAIL"; status=1; }; \
+	  $(call r15_1150_make,$$check) || { echo "own check $$check of release 1.5 at 1.15 GHz: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+r15-pictures:
+	$(call r15_make,pictures-routed PICTURE_TAG=_1_5)
+	$(call r15_1150_make,pictures-routed PICTURE_TAG=_1_5_1150)
+
+# each routed level's port slack in the flow's final-report session beside
+# sign-off's, before the release 1.5 change (release 1.4's layouts and
+# sessions) and after it
+.PHONY: port-correlation-1.4 port-correlation-1.5
+port-correlation-1.4:
+	$(call r14_make,port-correlation)
+	$(call r14_1150_make,port-correlation)
+
+port-correlation-1.5:
+	$(call r15_make,port-correlation PORT_BY_CORNER=1)
+	$(call r15_1150_make,port-correlation PORT_BY_CORNER=1)
+
 # pictures of the grade's routed levels, committed in doc/pictures/
 .PHONY: grade-pictures
 grade-pictures:
@@ -206,18 +260,23 @@ grade-checks:
 	done; \
 	exit $$status
 
-# release 1.4: every level of every release rebuilt to GDS, the earlier
-# releases side by side with the new layouts. releases 1.0 to 1.3
-# are held to the hashes of their release runs instead of being signed off
-# again, and both grades of release 1.4 get the full sign-off, tiles side by
-# side and then tops, since each top's run asks for its tile's. the
-# project's own checks of both grades follow, with their hand-off folders.
-# every step runs and the target fails if any failed. the release bars
-# compare the main figures with runs/signoff.csv, so a layout that moves them
-# is first signed off with SIGNOFF_FLAGS=--record, which writes that file.
-OWN_CHECKS := release-1.0-check release-1.1-check release-1.2-check release-1.3-check reset-check
+# release 1.5: both grades of release 1.5 rebuilt to GDS side by side and
+# given the full sign-off, tiles side by side and then tops, since each top's
+# run asks for its tile's; the project's own checks of both grades follow,
+# with their hand-off folders. the earlier releases are rebuilt and held to
+# the hashes of their release runs by make release-checks, which runs in the
+# same checkout beside the own checks (runs/release_1_5.rst, Release run
+# plan). every step runs, the target fails if any failed, and the wall time
+# of each step goes to build/signoff/logs/times.txt. the release bars compare
+# the main figures with runs/signoff.csv, so a layout that moves them is
+# first signed off with SIGNOFF_FLAGS=--record, which writes that file.
+OWN_CHECKS := reset-check
+RELEASE_HASH_CHECKS := release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
+
+# $(call step_time,NAME,COMMANDS)
+step_time = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, ended $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/times.txt
 
 # runs that record write one file, runs/signoff.csv, so they go one after
 # the other
@@ -229,36 +288,55 @@ signoff_pair = \
 	if [ -n "$$first" ]; then wait $$first || status=1; fi; wait $$second || status=1; \
 	tail -n 1 $(SIGNOFF_LOGS)/$(4)-$(1).log $(SIGNOFF_LOGS)/$(4)-$(1)-1150.log
 
-.PHONY: rebuilds signoff-1.3
+.PHONY: rebuilds release-rebuilds release-checks signoff-1.3
 # the stage targets of the layout flow must run in order, so the rebuilds go
 # side by side as separate makes, each in its own build folder, rather than
 # under make -j; each first builds its tile, then its top
 # $(call rebuild_chain,MAKE_CALL,NAME)
 rebuild_chain = { $(call $(1),tile-final tile-views) && $(call $(1),top-final top-views-final); } \
-	> $(SIGNOFF_LOGS)/rebuild-$(2).log 2>&1 & pids="$$pids $$!";
+	> $(SIGNOFF_LOGS)/rebuild-$(2).log 2>&1
 
 rebuilds: views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@pids=; \
-	$(call rebuild_chain,grade_make,1.2-1150) \
-	$(call rebuild_chain,r13_make,1.3) \
-	$(call rebuild_chain,r13_1150_make,1.3-1150) \
-	$(call rebuild_chain,r14_make,1.4) \
-	$(call rebuild_chain,r14_1150_make,1.4-1150) \
+	$(call rebuild_chain,r15_make,1.5) & pids="$$pids $$!"; \
+	$(call rebuild_chain,r15_1150_make,1.5-1150) & pids="$$pids $$!"; \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -n 1 $(SIGNOFF_LOGS)/rebuild-*.log; \
+	tail -n 1 $(SIGNOFF_LOGS)/rebuild-1.5*.log; \
 	exit $$status
 
-signoff: rebuilds
+# the earlier releases in two lanes of one rebuild at a time, 8 threads in
+# all, so that they fit beside the own checks
+release-rebuilds: views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(call signoff_pair,1_4,signoff/conv_tile_1_4.toml,signoff/conv_tile_1_4_1150.toml,conv_tile); \
-	$(call signoff_pair,1_4,signoff/santolina_conv_1_4.toml,signoff/santolina_conv_1_4_1150.toml,santolina_conv); \
+	{ $(call rebuild_chain,grade_make,1.2-1150) && $(call rebuild_chain,r13_make,1.3) \
+	  && $(call rebuild_chain,r13_1150_make,1.3-1150); } & first=$$!; \
+	{ $(call rebuild_chain,r14_make,1.4) && $(call rebuild_chain,r14_1150_make,1.4-1150); } & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/rebuild-1.[234]*.log; \
+	exit $$status
+
+release-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(call step_time,release-rebuilds,$(MAKE) --no-print-directory release-rebuilds || status=1); \
+	for check in $(RELEASE_HASH_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "release check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(call step_time,rebuilds,$(MAKE) --no-print-directory rebuilds || status=1); \
+	$(call step_time,tile sign-off,$(call signoff_pair,1_5,signoff/conv_tile_1_5.toml,signoff/conv_tile_1_5_1150.toml,conv_tile)); \
+	$(call step_time,top sign-off,$(call signoff_pair,1_5,signoff/santolina_conv_1_5.toml,signoff/santolina_conv_1_5_1150.toml,santolina_conv)); \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory r14-checks || status=1; \
+	$(call step_time,own checks,$(MAKE) --no-print-directory r15-checks || status=1); \
 	exit $$status
 
 # both grades of release 1.3 signed off as in the release-1.3 run, with

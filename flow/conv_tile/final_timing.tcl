@@ -18,6 +18,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# release 1.5: each corner's own reference registers, as sign-off takes them,
+# and every port's worst setup and hold slack in REPORTS_DIR/6_port_slack.tsv
+if {[info exists ::env(PORT_REFERENCE_BY_CORNER)] && $::env(PORT_REFERENCE_BY_CORNER) eq "1"} {
+  source [file join [file dirname [info script]] ../common/port_references.tcl]
+  source [file join [file dirname [info script]] ../common/port_slack.tcl]
+  reference_ports_by_corner
+  report_port_slack $::env(REPORTS_DIR)/6_port_slack.tsv
+}
+
 report_metrics 6 "finish"
 report_corners 6_final
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew}

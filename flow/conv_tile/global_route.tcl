@@ -13,3 +13,14 @@ if {[info exists ::env(ELECTRICAL_ALL_NETS)] && $::env(ELECTRICAL_ALL_NETS) eq "
 if {[info exists ::env(LAYOUT_HOLD_REPAIR_TCL)] && $::env(LAYOUT_HOLD_REPAIR_TCL) ne ""} {
   source $::env(LAYOUT_HOLD_REPAIR_TCL)
 }
+
+# release 1.5: the port delays take each corner's own reference register on
+# the global route's wires, just before the repair
+if {[info exists ::env(PORT_REFERENCE_BY_CORNER)] && $::env(PORT_REFERENCE_BY_CORNER) eq "1"} {
+  source [file join [file dirname [info script]] ../common/port_references.tcl]
+  reference_ports_before_repair {
+    read_sdc $::env(TILE_FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+  }
+}

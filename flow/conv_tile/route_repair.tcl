@@ -3,5 +3,15 @@
 # route
 if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)] && $::env(LAYOUT_ROUTED_REPAIR_TCL) ne ""} {
   set_propagated_clock [all_clocks]
+  # release 1.5: the port delays take each corner's own reference register
+  # on the extracted wires
+  if {[info exists ::env(PORT_REFERENCE_BY_CORNER)] && $::env(PORT_REFERENCE_BY_CORNER) eq "1"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(TILE_FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source [file join [file dirname [info script]] ../common/port_references.tcl]
+    reference_ports_by_corner
+  }
   source $::env(LAYOUT_ROUTED_REPAIR_TCL)
 }

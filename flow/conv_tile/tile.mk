@@ -38,7 +38,8 @@ TILE_LAYOUT_SETTINGS := WORK_HOME=$(abspath $(TILE_BUILD)) DONT_USE_CELLS='$(ASA
 # every step; every stage runs again when they change
 TILE_GRADE_SETTINGS := $(CLK_PERIOD_PS) $(TILE_GATE_OUTSIDE_PCT) $(TILE_HOLD_SLACK_MARGIN) $(TILE_ROWS) $(TILE_PIN_DEF) \
 	$(TILE_INPUT_MIN_PCT) $(TILE_SCAN_ORDER) $(ELECTRICAL_ALL_NETS) $(LAYOUT_HOLD_REPAIR_TCL) \
-	$(LAYOUT_ROUTED_REPAIR_TCL) $(TILE_ESTIMATES_TCL) $(TILE_SETUP_SLACK_MARGIN)
+	$(LAYOUT_ROUTED_REPAIR_TCL) $(TILE_ESTIMATES_TCL) $(TILE_SETUP_SLACK_MARGIN) $(PORT_REFERENCE_BY_CORNER) \
+	$(PORT_OUTPUT_TIMING_TCL)
 
 .PHONY: tile-synth tile-place tile-check tile-equivalence tile-early tile-final tile-views FORCE
 
@@ -97,7 +98,8 @@ $(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
 
 # floorplan: outline, scan flops, taps and grid
 TILE_COMMON_INPUTS = $(TILE_CONFIG) flow/conv_tile/set_rc.tcl flow/common/scan.tcl flow/common/write_def.tcl \
-	tools/tools.mk flow/common/asap7.mk $(LAYOUT_HOLD_REPAIR_TCL) $(TILE_ESTIMATES_TCL)
+	tools/tools.mk flow/common/asap7.mk $(LAYOUT_HOLD_REPAIR_TCL) $(TILE_ESTIMATES_TCL) \
+	$(if $(PORT_REFERENCE_BY_CORNER),flow/common/port_references.tcl flow/common/port_slack.tcl) $(PORT_OUTPUT_TIMING_TCL)
 TILE_floorplan_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_COMMON_INPUTS) \
 	flow/conv_tile/outline.tcl flow/conv_tile/scan_swap.tcl flow/conv_tile/pdn.tcl
 TILE_floorplan_SETTINGS = $(ASAP7_DONT_USE)

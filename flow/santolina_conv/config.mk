@@ -91,6 +91,9 @@ export ELECTRICAL_ALL_NETS
 export TOP_ESTIMATES_TCL
 export LAYOUT_HOLD_REPAIR_TCL
 export LAYOUT_ROUTED_REPAIR_TCL
+# release 1.5: port delays from each corner's own reference register
+export PORT_REFERENCE_BY_CORNER
+export PORT_OUTPUT_TIMING_TCL
 # the flow keeps the repair margins from the routing stage, so the routed
 # repair gets them under names of its own
 export ROUTED_SETUP_SLACK_MARGIN = $(or $(SETUP_SLACK_MARGIN),0)

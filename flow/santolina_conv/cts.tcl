@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] corners.tcl]
 # only once the tree stands, so the constraints are read again before repair
 source [file join [file dirname [info script]] repair_constraints.tcl]
 estimate_parasitics -placement
+# release 1.5: hold delays of the ports count from the fast corner's own
+# reference register and setup delays from the slow corner's
+if {[info exists ::env(PORT_REFERENCE_BY_CORNER)] && $::env(PORT_REFERENCE_BY_CORNER) eq "1"} {
+  source [file join [file dirname [info script]] ../common/port_references.tcl]
+  reference_ports_by_corner
+}
 report_corners 4_cts_before_repair
 
 # release 1.4: clock gates strong enough for their trees, and hold repair

@@ -6,5 +6,10 @@
 if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)] && $::env(LAYOUT_ROUTED_REPAIR_TCL) ne ""} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   source [file join [file dirname [info script]] repair_constraints.tcl]
+  if {[info exists ::env(PORT_REFERENCE_BY_CORNER)] && $::env(PORT_REFERENCE_BY_CORNER) eq "1"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source [file join [file dirname [info script]] ../common/port_references.tcl]
+    reference_ports_by_corner
+  }
   source $::env(LAYOUT_ROUTED_REPAIR_TCL)
 }

@@ -6,7 +6,8 @@ TOP_VIEWS := $(TOP_BUILD)/views
 TOP_RTL := rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
            $(sort $(wildcard rtl/top/*.sv)) rtl/tile/conv_tile.sv
 TOP_SDC := constraints/santolina_conv_func.sdc
-TOP_SETTINGS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/set_rc.tcl $(TOP_ESTIMATES_TCL) $(LAYOUT_HOLD_REPAIR_TCL)
+TOP_SETTINGS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/set_rc.tcl $(TOP_ESTIMATES_TCL) $(LAYOUT_HOLD_REPAIR_TCL) \
+	$(if $(PORT_REFERENCE_BY_CORNER),flow/common/port_references.tcl flow/common/port_slack.tcl) $(PORT_OUTPUT_TIMING_TCL)
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl scan_swap.tcl tiles.tcl pdn.tcl)
 TOP_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 
