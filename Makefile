@@ -194,13 +194,16 @@ r14-pictures:
 # corner's own reference register, hold from the fast corner's and setup
 # from the slow corner's, and output delays counted from that register's
 # arrival as sign-off counts it (specification, Port timing by corner).
-# margins and limits are release 1.4's.
+# margins and limits are release 1.4's, but for the 1.06 GHz top's routed
+# hold margin of 22 ps: sign-off's extraction put that top's spine clock up
+# to 11 ps later than the flow's, and read its worst end 10 ps below the
+# flow's view at a margin of 16 ps (run record Port timing of release 1.5).
 R15_BUILD := $(BUILD)/release_1_5
 R15_1150_BUILD := $(BUILD)/release_1_5_1150
 r15_settings = $(r14_settings) PORT_REFERENCE_BY_CORNER=1 PORT_OUTPUT_TIMING_TCL=$(abspath tools/output_delays.tcl)
 r15_make = $(MAKE) --no-print-directory BUILD=$(R15_BUILD) GRADE=1.5 $(r15_settings) \
 	TILE_ESTIMATES_TCL=$(abspath tools/estimates.tcl) TILE_SETUP_SLACK_MARGIN=18 TOP_SETUP_SLACK_MARGIN=92 \
-	TOP_ROUTED_HOLD_MARGIN=16 HOLD_CELLS_MAX=147 HOLD_CELLS_TOP_MAX=3069 $(1)
+	TOP_ROUTED_HOLD_MARGIN=22 HOLD_CELLS_MAX=147 HOLD_CELLS_TOP_MAX=3069 $(1)
 r15_1150_make = $(MAKE) --no-print-directory BUILD=$(R15_1150_BUILD) GRADE=1.5-1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) $(r15_settings) TILE_CTS_ROOT=centroid \
 	TOP_SETUP_SLACK_MARGIN=45 TOP_ROUTED_HOLD_MARGIN=18 HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
@@ -229,18 +232,26 @@ r15-checks:
 r15-pictures:
 	$(call r15_make,pictures-routed PICTURE_TAG=_1_5)
 	$(call r15_1150_make,pictures-routed PICTURE_TAG=_1_5_1150)
+	$(call r15_1150_make,picture-hold-top PICTURE_TAG=_1_5_1150)
 
-# each routed level's port slack in the flow's final-report session beside
-# sign-off's, before the release 1.5 change (release 1.4's layouts and
-# sessions) and after it
-.PHONY: port-correlation-1.4 port-correlation-1.5
+# each routed level's port slack in the flow's final report beside
+# sign-off's, before the release 1.5 change (release 1.4's layouts, timed
+# again as its final report timed them) and after it (the table that release
+# 1.5's final report writes)
+.PHONY: port-correlation-1.4 port-correlation-1.5 port-correlation-1.5-wires
 port-correlation-1.4:
 	$(call r14_make,port-correlation)
 	$(call r14_1150_make,port-correlation)
 
 port-correlation-1.5:
-	$(call r15_make,port-correlation PORT_BY_CORNER=1)
-	$(call r15_1150_make,port-correlation PORT_BY_CORNER=1)
+	$(call r15_make,port-correlation PORT_FROM_REPORT=1)
+	$(call r15_1150_make,port-correlation PORT_FROM_REPORT=1)
+
+# the same timed again with sign-off's own extracted wires in place of the
+# flow's, into build/release_1_5*/port_slack_wires/
+port-correlation-1.5-wires:
+	$(call r15_make,port-correlation PORT_BY_CORNER=1 PORT_SIGNOFF_WIRES=1 PORT_BUILD=$(R15_BUILD)/port_slack_wires)
+	$(call r15_1150_make,port-correlation PORT_BY_CORNER=1 PORT_SIGNOFF_WIRES=1 PORT_BUILD=$(R15_1150_BUILD)/port_slack_wires)
 
 # pictures of the grade's routed levels, committed in doc/pictures/
 .PHONY: grade-pictures

@@ -5,7 +5,7 @@ PORT_BUILD := $(BUILD)/port_slack
 
 # the routed levels' port slack as the flow's final report times it, both
 # corners loaded, beside sign-off's figures of the same layouts, in
-# $(BUILD)/port_slack/LEVEL.md. PORT_SIGNOFF names sign-off's output folder
+# $(BUILD)/port_slack/LEVEL.rst. PORT_SIGNOFF names sign-off's output folder
 # of the release (build/signoff/release_1_4 for BUILD=build/release_1_4),
 # PORT_BY_CORNER=1 sets the port delays by corner as release 1.5's flow does,
 # and PORT_MAX_GAP (ps) fails the target on a larger gap.
@@ -16,17 +16,25 @@ PORT_GRADE_VARS = $(if $(CLK_PERIOD_PS),CLK_PERIOD_PS=$(CLK_PERIOD_PS)) \
 	$(if $(TILE_GATE_OUTSIDE_PCT),TILE_GATE_OUTSIDE_PCT=$(TILE_GATE_OUTSIDE_PCT)) \
 	$(if $(TILE_INPUT_MIN_PCT),TILE_INPUT_MIN_PCT=$(TILE_INPUT_MIN_PCT))
 
+# PORT_FROM_REPORT=1 takes the table that the final report of a release 1.5
+# layout wrote (6_port_slack.tsv) instead of timing the level again
+PORT_FROM_REPORT ?= 0
+# PORT_SIGNOFF_WIRES=1 times the level on sign-off's own extracted wires
+# instead of the flow's, to tell the extraction apart from the rest
+PORT_SIGNOFF_WIRES ?= 0
+
 # $(call port_slack_run,LEVEL,RESULTS,SDC,RC,SLOW_LIBS,FAST_LIBS)
 define port_slack_run
 	@mkdir -p $(PORT_BUILD)
-	@env $(PORT_GRADE_VARS) PORT_DATABASE=$(2)/6_final.odb PORT_PARASITICS=$(2)/6_final.spef PORT_SDC=$(3) PORT_RC=$(4) \
+	@$(if $(filter 1,$(PORT_FROM_REPORT)),cp $(subst /results/,/reports/,$(2))/6_port_slack.tsv $(PORT_BUILD)/$(1).tsv,\
+	env $(PORT_GRADE_VARS) PORT_DATABASE=$(2)/6_final.odb PORT_PARASITICS=$(if $(filter 1,$(PORT_SIGNOFF_WIRES)),$(PORT_SIGNOFF)/$(1)/parasitics/SS.spef,$(2)/6_final.spef) PORT_SDC=$(3) PORT_RC=$(4) \
 	  PORT_LIBS_SLOW="$(5)" PORT_LIBS_FAST="$(6)" PORT_BY_CORNER=$(PORT_BY_CORNER) \
 	  PORT_OUTPUT_TIMING_TCL=$(PORT_OUTPUT_TIMING_TCL) PORT_OUT=$(PORT_BUILD)/$(1).tsv \
 	  PLATFORM_DIR=$(ASAP7_PLATFORM) $(call layout_script,scripts/port_slack.tcl) > $(PORT_BUILD)/$(1).log 2>&1 \
-	  || { tail -20 $(PORT_BUILD)/$(1).log; exit 1; }
+	  || { tail -20 $(PORT_BUILD)/$(1).log; exit 1; })
 	@python3 scripts/port_correlation.py $(PORT_BUILD)/$(1).tsv $(PORT_SIGNOFF)/$(1)/timing/func --level $(1) \
-	  $(if $(PORT_MAX_GAP),--max-gap $(PORT_MAX_GAP)) > $(PORT_BUILD)/$(1).md || status=1; \
-	  grep "largest gap\|FAIL" $(PORT_BUILD)/$(1).md; exit $${status:-0}
+	  $(if $(PORT_MAX_GAP),--max-gap $(PORT_MAX_GAP)) > $(PORT_BUILD)/$(1).rst || status=1; \
+	  grep "largest gap\|FAIL" $(PORT_BUILD)/$(1).rst; exit $${status:-0}
 endef
 
 .PHONY: port-correlation

@@ -50,6 +50,18 @@ proc reference_ports_by_corner {{hold_corner fast} {setup_corner slow}} {
   close $handle
   file delete $path
 
+  # an output that an input reaches through logic alone keeps its register
+  # on the setup side: such a path can be bounded by a set_max_delay that
+  # ignores clock latency (a reset that gates the outputs at once), and a
+  # delay moved by the register's arrival would carry that latency along
+  set reached {}
+  if {[llength [all_inputs -no_clocks]]} {
+    foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+      dict set reached [get_full_name $pin] 1
+    }
+  }
+  puts "ends that an input reaches through logic alone: [dict size $reached]"
+
   set pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{([^\}]+)\}\] ((?:-rise |-fall )?)-(min|max) (.*)-reference_pin \[get_pins \{[^\}]+\}\] (\[get_ports .*\])$}
   set count 0
   foreach line $lines {
@@ -67,7 +79,13 @@ proc reference_ports_by_corner {{hold_corner fast} {setup_corner slow}} {
     # replace this side's delay only; the other side keeps its own register
     set flags [concat $edge [string map {"-add_delay " ""} $flags]]
     set targets [eval [string range $ports 1 end-1]]
-    if {$command eq "set_output_delay" && [info commands ::reference_arrival] ne ""} {
+    set through 0
+    foreach target $targets {
+      if {[dict exists $reached [get_full_name $target]]} {
+        set through 1
+      }
+    }
+    if {$command eq "set_output_delay" && [info commands ::reference_arrival] ne "" && !($side eq "max" && $through)} {
       # an output's delay counts from the clock edge, moved by the register's
       # arrival that sign-off counts at this corner
       set arrival [reference_arrival $reference($clock,$corner) $corner $side]
