@@ -275,9 +275,9 @@ grade-checks:
 # given the full sign-off, tiles side by side and then tops, since each top's
 # run asks for its tile's; the project's own checks of both grades follow,
 # with their hand-off folders. the earlier releases are rebuilt and held to
-# the hashes of their release runs by make release-checks, which runs in the
-# same checkout beside the own checks (runs/release_1_5.rst, Release run
-# plan). every step runs, the target fails if any failed, and the wall time
+# the hashes of their release runs by make release-checks, which make
+# release-run starts in the same checkout beside the own checks (run record
+# Port timing of release 1.5, Release run plan). every step runs, the target fails if any failed, and the wall time
 # of each step goes to build/signoff/logs/times.txt. the release bars compare
 # the main figures with runs/signoff.csv, so a layout that moves them is
 # first signed off with SIGNOFF_FLAGS=--record, which writes that file.
@@ -344,11 +344,21 @@ signoff:
 	$(call step_time,rebuilds,$(MAKE) --no-print-directory rebuilds || status=1); \
 	$(call step_time,tile sign-off,$(call signoff_pair,1_5,signoff/conv_tile_1_5.toml,signoff/conv_tile_1_5_1150.toml,conv_tile)); \
 	$(call step_time,top sign-off,$(call signoff_pair,1_5,signoff/santolina_conv_1_5.toml,signoff/santolina_conv_1_5_1150.toml,santolina_conv)); \
+	$(if $(BESIDE_OWN_CHECKS),{ $(call step_time,$(BESIDE_OWN_CHECKS),$(MAKE) --no-print-directory $(BESIDE_OWN_CHECKS)) \
+	  > $(SIGNOFF_LOGS)/$(BESIDE_OWN_CHECKS).log 2>&1; } & beside=$$!;) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	$(call step_time,own checks,$(MAKE) --no-print-directory r15-checks || status=1); \
+	$(if $(BESIDE_OWN_CHECKS),wait $$beside || { echo "$(BESIDE_OWN_CHECKS): FAIL"; status=1; }; \
+	  tail -n 8 $(SIGNOFF_LOGS)/$(BESIDE_OWN_CHECKS).log;) \
 	exit $$status
+
+# the release run of the plan: make signoff, with make release-checks in the
+# same checkout beside the own checks, once the sign-offs have ended
+.PHONY: release-run
+release-run:
+	$(MAKE) --no-print-directory signoff BESIDE_OWN_CHECKS=release-checks
 
 # both grades of release 1.3 signed off as in the release-1.3 run, with
 # their own checks and hand-off folders

@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 lays out both grades again with every port timed in the flow as sign-off times it. Function, RTL, register map, chains, budgets and margins are release 1.4's, but for the 1.06 GHz top's routed hold margin, and each grade keeps its period and release 1.1's outline, pins and pin order. Release 1.4's flow took each port's reference register from the mean clock arrival of both corners together; release 1.5's repair and final report take the fast corner's register for hold and the slow corner's for setup, as sign-off does one corner at a time, and count output delays from the arrival that sign-off counts (specification, Port timing by corner). The 20 worst ports of each kind at each tile now agree with sign-off within 1.3 ps in hold and 4.0 ps in setup, against 1.2 and 37.3 ps before; the rest of the gap comes from the extraction (run record Port timing of release 1.5). The tiles' placement and clock trees are release 1.4's.
+
+Release 1.4's tops were not signed off in a release run: in ``release-1.4`` their sign-offs were still running when the session ended, and only ``record-1.4`` signed off those layouts, which failed on levels at 1.06 GHz and on the hold goal at 1.15 GHz. Release 1.5 has not had its release run either. ``make release-run`` is planned to take about 3.5 hours (run record, Release run plan), and until it has run release 1.5's figures are those of ``record-1.5``.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - 1.06 GHz
+     - 1.15 GHz
+   * - sign-off of the tile (``record-1.5``)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - sign-off of the top (``record-1.5``)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - release 1.1's outline, pins and pin order (``[frozen]``)
+     - kept at both levels
+     - kept at both levels
+   * - setup and hold at sign-off against release 1.4
+     - tile +17.0 and +9.6 ps (+16.6 and +9.2), top +96.2 and +15.7 ps (+94.1 and +11.2; goals +78.7 and +9.5)
+     - tile +26.3 and +8.8 ps (+22.7 and +9.1; goals +17.7 and +5.0), top +47.8 and +13.9 ps (+53.5 and +7.1; goals +38.1 and +9.8)
+   * - workload power at TT against release 1.4
+     - tile 4.323 mW (4.333), top 65.43 mW (64.68)
+     - tile 4.613 mW (4.597; goal 4.64), top 69.56 mW (69.09; goal 71.1)
+   * - hold cells, tile and top (release 1.4's limits)
+     - 119 and 4,165 (147 and 3,069)
+     - 183 and 2,799 (438 and 3,958)
+   * - flat timing, hold at FF in both modes (at least +8.0 ps)
+     - +10.1 ps
+     - +10.6 ps
+
 Release 1.4
 -----------
 

@@ -654,3 +654,16 @@ Fixes in release 1.4
      - the clock gates are placed at the centroid of their registers before the tree (``TILE_CTS_ROOT=centroid``), in this grade alone, since the same move grew release 1.2's tree from 378 to 432 buffers
 
 Three side effects of these changes were mended in the flow. The tree builder once put four large inverters on one ``ICGx1`` at the top (59 fF against 46 fF), so after the tree a clock gate over its limit takes the next drive strength. A setup repair that rebuilds a cone of logic once tied the ``wgt_valid`` port to a new gate beside its buffer, so at global route an input port that reaches logic other than buffers and inverters gets a buffer in front of all its loads, and the routed repair rebuilds no logic. With the calibrated estimates the repair lands where it aims, so the 1.06 GHz tile, whose goal is release 1.3's +16.3 ps, repairs setup to an 18 ps margin, and the top keeps a setup margin by grade (92 ps at 1.06 GHz, whose worst paths are the output-ready and weight ports with hold cells on them, and 45 ps at 1.15 GHz). The top's hold margin is 14 ps, and 16 and 18 ps in the routed repair, since sign-off read the worst ends 3 to 5 ps below the flow's extracted view.
+
+Port timing by corner
+~~~~~~~~~~~~~~~~~~~~~
+
+Every port delay of both levels counts from a reference register, the register whose clock arrival lies nearest the mean arrival of its clock (the sign-off command's ``at_mean_arrival``). With several corners loaded, that register is the one nearest the mean at all corners together, while sign-off loads one corner a session and takes the register nearest that corner's mean. In release 1.4 the flow's repair and final report timed the ports with both corners loaded, so hold at the fast corner and setup at the slow corner counted from a register that sign-off does not use, and the two choices differ by up to 7 ps at the fast corner.
+
+Release 1.5 (``PORT_REFERENCE_BY_CORNER``) sets every referenced port delay again after the constraints are read, in every stage that repairs or reports timing: after the tree, at global route just before the repair, after detailed routing before the repair on extracted wires, and in the final report (``flow/common/port_references.tcl``). Hold delays (``-min``) count from the register that the fast corner alone chooses, and setup delays (``-max``) from the one that the slow corner alone chooses, from the same arrival measurement that the constraints use. The router keeps one register for each side of a delay, so both hold at once. The global-route and routed stages read the constraints again first, since the constraints that the flow writes between stages keep no register for an output.
+
+The router times an output's reference register as a capture register, with its early arrival for setup, its late arrival for hold and reconvergence credit from the launching register, where sign-off counts the late arrival for setup, the early one for hold and no credit. On release 1.4's tile that left output ports 31 to 34 ps of setup and 9 to 17 ps of hold below sign-off in the flow's view. Output delays therefore count from the clock edge in the flow, moved by the register's arrival that sign-off counts at that corner (``PORT_OUTPUT_TIMING_TCL``, the router's query in ``tools/``). An output that an input reaches through logic alone keeps its register on the setup side, because such a path may be bounded by a ``set_max_delay -ignore_clock_latency``: the core reset gates ``fault``, ``act_ready``, ``wgt_ready``, ``out_valid`` and ``replay_valid`` at once, and with the delay moved by the register's arrival the flow read ``rst_n`` into ``fault`` at +548 ps where sign-off reads +37 ps.
+
+Each side is exact at its own corner only. Hold at the slow corner counts from the fast corner's register, and setup at the fast corner from the slow corner's, each a few ps from sign-off's own choice there; an output's delay, fixed from one corner's arrival, reads setup at the fast corner and hold at the slow corner too well by about the difference of the corners' latencies. Sign-off found at least 104 ps of slack in each of those four checks on every level of release 1.4. The hand-off constraints and the constraints that sign-off reads are unchanged.
+
+With the ports timed alike, the flow and sign-off still differ where their extractions differ. On release 1.5's 1.06 GHz top, sign-off's extracted wires put the clock of the spine's deep leaves up to 11 ps later than the flow's, so a tile output into the spine that the flow read at +16.3 ps of hold read +6.2 ps at sign-off; timed in the flow's session on sign-off's wires, every level's 20 worst ports agree with sign-off within 0.5 ps in hold. The 1.06 GHz top's repair after routing therefore keeps a hold margin of 22 ps (``TOP_ROUTED_HOLD_MARGIN``), and the other levels keep release 1.4's.

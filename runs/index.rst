@@ -568,6 +568,50 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - as ``record-1.4``
      - SIGNOFF PASS for both tiles under the release bars; tops running (drc, levels, goals, record) at landing; hold cells 66, 122, 1,746, 2,599
+   * - ``port-corr-1.4``
+     - 4766ad7's scripts on release 1.4's routed levels, timed as their final report timed them, against ``record-1.4``
+     - both, both grades
+     - port slack
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - largest gap among the 20 worst ports, hold and setup: tiles 1.2 and 37.3 ps, tops 6.3 and 10.3 ps
+   * - ``layout-1.5a``
+     - a4a8492, ``make r15-views``; tiles and tops signed off, the tops' runs stopped before drc
+     - both, both grades
+     - GDS, full sign-off of the tiles, sign-off slack and power of the tops
+     - +17.0 / +26.3 tile, +37.2 / +47.9 top
+     - 0
+     - +9.6 / +8.8 tile, +6.2 / +12.7 top
+     - 0
+     - 0 (tiles)
+     - 3,452.0 and 3,514.1 tile
+     - tiles SIGNOFF PASS; the 1.06 GHz top missed its setup goal (``rst_n`` into ``fault``) and hold goal; hold cells 119, 183, 2,386, 2,686; own checks of both grades passed
+   * - ``record-1.5``
+     - 4766ad7, ``signoff run --record`` of the four release 1.5 configurations; the tiles are ``layout-1.5a``'s, unchanged
+     - both, both grades
+     - full sign-off
+     - +17.0 tile, +96.2 top at 1.06 GHz; +26.3 tile, +47.8 top at 1.15 GHz
+     - 0
+     - +9.6, +15.7 at 1.06 GHz; +8.8, +13.9 at 1.15 GHz
+     - 0
+     - 0
+     - 3,452.0 and 3,514.1 tile
+     - SIGNOFF PASS at all four levels; hold cells 119 and 183 tile, 4,165 (over 3,069) and 2,799 top
+   * - ``port-corr-1.5``
+     - 4766ad7, the final reports' port tables of ``record-1.5``, and the same sessions on sign-off's extracted wires
+     - both, both grades
+     - port slack
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - largest gap among the 20 worst ports, hold and setup: tiles 1.3 and 4.0 ps, tops 9.0 and 8.3 ps; on sign-off's wires 0.5 and 3.6 ps
 
 Records of the runs that decided something:
 
@@ -589,7 +633,8 @@ Records of the runs that decided something:
 - ``release-1.2``: :doc:`release_1_2`
 - ``hold-count`` to ``hold-c3``, ``hold-s1``, ``record-1.3``, ``checks-1.3`` and ``release-1.3``: :doc:`hold_recovery`
 - ``hold-trace-1.3``, ``tree-1150``, ``hold-d1`` to ``hold-d7``, ``final-1.4``, ``record-1.4`` and ``release-1.4``: :doc:`hold_repair_1_4`
+- ``port-corr-1.4``, ``layout-1.5a``, ``record-1.5`` and ``port-corr-1.5``: :doc:`release_1_5`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
-``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, for the 1.15 GHz grade from ``grade-3``, for release 1.3 from ``record-1.3``, and for release 1.4 from ``record-1.4``; a later run's record check, and the release bars, compare its main figures with it.
+``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, for the 1.15 GHz grade from ``grade-3``, for release 1.3 from ``record-1.3``, for release 1.4 from ``record-1.4``, and for release 1.5 from ``record-1.5``; a later run's record check, and the release bars, compare its main figures with it.

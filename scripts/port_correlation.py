@@ -4,8 +4,9 @@
 The flow's table comes from flow/common/port_slack.tcl (ps). Sign-off's
 figures come from the endpoint slacks of its timing folder for the functional
 mode: setup at the slow corner and hold at the fast corner (ns). A port's
-figure is the worst slack of the endpoints whose worst path starts at an
-input port or ends at an output port. The tables list the worst ports of
+figure is the worst slack of the endpoints whose worst path starts at that
+input port or ends at that output port; a path from an input to an output
+counts for both. The tables list the worst ports of
 each kind by sign-off's slack; --max-gap fails the run when a listed port
 differs by more than that many ps, or has no figure on one side.
 """
@@ -45,13 +46,12 @@ def read_signoff(path, side, ports):
             rows += 1
             if check not in CHECKS[side]:
                 continue
-            direction = ports.get(start, {}).get("direction")
-            port = start if direction == "input" else end
-            if ports.get(port, {}).get("direction") is None:
-                continue
             value = float(slack) * 1000.0
-            if port not in worst or value < worst[port][0]:
-                worst[port] = (value, end)
+            for port, direction in ((start, "input"), (end, "output")):
+                if ports.get(port, {}).get("direction") != direction:
+                    continue
+                if port not in worst or value < worst[port][0]:
+                    worst[port] = (value, end)
     if not rows:
         sys.exit(f"port_correlation: no {side} slack in {path}")
     return worst
