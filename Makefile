@@ -234,6 +234,46 @@ r15-pictures:
 	$(call r15_1150_make,pictures-routed PICTURE_TAG=_1_5_1150)
 	$(call r15_1150_make,picture-hold-top PICTURE_TAG=_1_5_1150)
 
+# release 1.6: release 1.5 laid out again with the routed wires of the
+# routed repair, the final report and the views extracted by the open
+# extractor as sign-off extracts them, and a last hold round on those wires
+# (run record Extraction of release 1.6). the open round's margin is each
+# level's hold goal with 0.5 ps for the gap that remains on matched wires; the
+# router's own rounds at the tops keep 12 ps, since they read the spine's
+# deep clock leaves up to 15 ps early and the open round pads what they miss.
+R16_BUILD := $(BUILD)/release_1_6
+R16_1150_BUILD := $(BUILD)/release_1_6_1150
+r16_settings = $(r15_settings) ROUTED_EXTRACTION=open OPEN_ROUTED_REPAIR_TCL=$(abspath tools/open_routed_repair.tcl)
+r16_make = $(MAKE) --no-print-directory BUILD=$(R16_BUILD) GRADE=1.6 $(r16_settings) \
+	TILE_ESTIMATES_TCL=$(abspath tools/estimates.tcl) TILE_SETUP_SLACK_MARGIN=18 TOP_SETUP_SLACK_MARGIN=92 \
+	TOP_ROUTED_HOLD_MARGIN=12 TILE_OPEN_HOLD_MARGIN=9 TOP_OPEN_HOLD_MARGIN=10 \
+	HOLD_CELLS_MAX=147 HOLD_CELLS_TOP_MAX=3069 $(1)
+r16_1150_make = $(MAKE) --no-print-directory BUILD=$(R16_1150_BUILD) GRADE=1.6-1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) $(r16_settings) TILE_CTS_ROOT=centroid \
+	TOP_SETUP_SLACK_MARGIN=45 TOP_ROUTED_HOLD_MARGIN=12 TILE_OPEN_HOLD_MARGIN=5.5 TOP_OPEN_HOLD_MARGIN=10.5 \
+	HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
+
+.PHONY: r16-views r16-views-1060 r16-views-1150 clock-correlation-1.5 clock-correlation-1.6
+r16-views: r16-views-1060 r16-views-1150
+
+r16-views-1060: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call r16_make,tile-final tile-views)
+	$(call r16_make,top-final top-views-final)
+
+r16-views-1150: $(TILE_ECO_FINAL)/conv_tile.def
+	$(call r16_1150_make,tile-final tile-views)
+	$(call r16_1150_make,top-final top-views-final)
+
+# each routed level's register hold ends and clock arrivals beside
+# sign-off's, before the release 1.6 change and after it
+clock-correlation-1.5:
+	$(call r15_make,clock-correlation)
+	$(call r15_1150_make,clock-correlation)
+
+clock-correlation-1.6:
+	$(call r16_make,clock-correlation)
+	$(call r16_1150_make,clock-correlation)
+
 # each routed level's port slack in the flow's final report beside
 # sign-off's, before the release 1.5 change (release 1.4's layouts, timed
 # again as its final report timed them) and after it (the table that release
@@ -344,8 +384,9 @@ signoff:
 	$(call step_time,rebuilds,$(MAKE) --no-print-directory rebuilds || status=1); \
 	$(call step_time,tile sign-off,$(call signoff_pair,1_5,signoff/conv_tile_1_5.toml,signoff/conv_tile_1_5_1150.toml,conv_tile)); \
 	$(call step_time,top sign-off,$(call signoff_pair,1_5,signoff/santolina_conv_1_5.toml,signoff/santolina_conv_1_5_1150.toml,santolina_conv)); \
-	$(if $(BESIDE_OWN_CHECKS),{ $(call step_time,$(BESIDE_OWN_CHECKS),$(MAKE) --no-print-directory $(BESIDE_OWN_CHECKS)) \
-	  > $(SIGNOFF_LOGS)/$(BESIDE_OWN_CHECKS).log 2>&1; } & beside=$$!;) \
+	$(if $(BESIDE_OWN_CHECKS),{ beside_status=0; \
+	  $(call step_time,$(BESIDE_OWN_CHECKS),$(MAKE) --no-print-directory $(BESIDE_OWN_CHECKS) || beside_status=1); \
+	  exit $$beside_status; } > $(SIGNOFF_LOGS)/$(BESIDE_OWN_CHECKS).log 2>&1 & beside=$$!;) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \

@@ -205,6 +205,13 @@ release-1.4-check:
 	@sha256sum --check --strict --quiet runs/release_1_4.sha256 \
 	  && echo "release-1.4-check: $$(wc -l < runs/release_1_4.sha256) files equal release 1.4's"
 
+# both grades of release 1.5 as rebuilt here, tile and top, against the views
+# of the release-1.5 run, GDS aside for the same reason
+.PHONY: release-1.5-check
+release-1.5-check:
+	@sha256sum --check --strict --quiet runs/release_1_5.sha256 \
+	  && echo "release-1.5-check: $$(wc -l < runs/release_1_5.sha256) files equal release 1.5's"
+
 # the routed layouts that the own checks and the hand-off take: release
 # 1.1's, or a speed grade's own where GRADE is set
 ifdef GRADE

@@ -30,3 +30,13 @@ if {$::env(PORT_BY_CORNER) eq "1"} {
   reference_ports_by_corner
 }
 report_port_slack $::env(PORT_OUT)
+
+# release 1.6: the clock arrival at every core register, and the hold slack
+# of named ends
+source [file join [file dirname [info script]] clock_slack.tcl]
+if {[info exists ::env(CLOCK_SINKS_OUT)] && $::env(CLOCK_SINKS_OUT) ne ""} {
+  report_sink_arrivals $::env(CLOCK_SINKS_OUT) clk
+}
+if {[info exists ::env(CLOCK_ENDS)] && $::env(CLOCK_ENDS) ne ""} {
+  report_end_slack $::env(CLOCK_ENDS) $::env(CLOCK_ENDS_OUT)
+}

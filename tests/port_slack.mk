@@ -41,3 +41,36 @@ endef
 port-correlation:
 	$(call port_slack_run,conv_tile,$(RELEASE_TILE_RESULTS),constraints/conv_tile_func.sdc,flow/conv_tile/set_rc.tcl,$(ASAP7_SS_LIBS),$(ASAP7_FF_LIBS))
 	$(call port_slack_run,santolina_conv,$(TOP_RESULTS),constraints/santolina_conv_func.sdc,flow/santolina_conv/set_rc.tcl,$(ASAP7_SS_LIBS) $(RELEASE_TILE_FINAL)/conv_tile_slow.lib,$(ASAP7_FF_LIBS) $(RELEASE_TILE_FINAL)/conv_tile_fast.lib)
+
+# release 1.6: each routed level's worst register hold ends beside
+# sign-off's, and the clock arrival at its latest and earliest registers on
+# the flow's extracted wires beside the same on sign-off's, into
+# $(BUILD)/clock_slack/LEVEL.rst; PORT_MAX_GAP (ps) fails the target on a
+# larger gap
+CLOCK_BUILD := $(BUILD)/clock_slack
+
+# $(call clock_slack_run,LEVEL,RESULTS,SDC,RC,SLOW_LIBS,FAST_LIBS)
+define clock_slack_run
+	@mkdir -p $(CLOCK_BUILD)
+	@python3 scripts/clock_correlation.py ends $(PORT_SIGNOFF)/$(1)/timing/func > $(CLOCK_BUILD)/$(1)_ends.txt
+	@for wires in flow signoff; do \
+	  if [ $$wires = flow ]; then parasitics=$(2)/6_final.spef; else parasitics=$(PORT_SIGNOFF)/$(1)/parasitics/SS.spef; fi; \
+	  env $(PORT_GRADE_VARS) PORT_DATABASE=$(2)/6_final.odb PORT_PARASITICS=$$parasitics PORT_SDC=$(3) PORT_RC=$(4) \
+	    PORT_LIBS_SLOW="$(5)" PORT_LIBS_FAST="$(6)" PORT_BY_CORNER=1 \
+	    PORT_OUTPUT_TIMING_TCL=$(PORT_OUTPUT_TIMING_TCL) PORT_OUT=$(CLOCK_BUILD)/$(1)_ports_$$wires.tsv \
+	    CLOCK_SINKS_OUT=$(CLOCK_BUILD)/$(1)_sinks_$$wires.tsv CLOCK_ENDS=$(CLOCK_BUILD)/$(1)_ends.txt \
+	    CLOCK_ENDS_OUT=$(CLOCK_BUILD)/$(1)_ends_$$wires.tsv \
+	    PLATFORM_DIR=$(ASAP7_PLATFORM) $(call layout_script,scripts/port_slack.tcl) > $(CLOCK_BUILD)/$(1)_$$wires.log 2>&1 \
+	    || { tail -20 $(CLOCK_BUILD)/$(1)_$$wires.log; exit 1; }; \
+	done
+	@python3 scripts/clock_correlation.py report $(PORT_SIGNOFF)/$(1)/timing/func --level $(1) \
+	  --flow-ends $(CLOCK_BUILD)/$(1)_ends_flow.tsv --flow-sinks $(CLOCK_BUILD)/$(1)_sinks_flow.tsv \
+	  --wires-sinks $(CLOCK_BUILD)/$(1)_sinks_signoff.tsv \
+	  $(if $(PORT_MAX_GAP),--max-gap $(PORT_MAX_GAP)) > $(CLOCK_BUILD)/$(1).rst || status=1; \
+	  grep "largest gap\|FAIL" $(CLOCK_BUILD)/$(1).rst; exit $${status:-0}
+endef
+
+.PHONY: clock-correlation
+clock-correlation:
+	$(call clock_slack_run,conv_tile,$(RELEASE_TILE_RESULTS),constraints/conv_tile_func.sdc,flow/conv_tile/set_rc.tcl,$(ASAP7_SS_LIBS),$(ASAP7_FF_LIBS))
+	$(call clock_slack_run,santolina_conv,$(TOP_RESULTS),constraints/santolina_conv_func.sdc,flow/santolina_conv/set_rc.tcl,$(ASAP7_SS_LIBS) $(RELEASE_TILE_FINAL)/conv_tile_slow.lib,$(ASAP7_FF_LIBS) $(RELEASE_TILE_FINAL)/conv_tile_fast.lib)

@@ -92,3 +92,10 @@ export PORT_OUTPUT_TIMING_TCL
 # repair gets them under names of its own
 export ROUTED_SETUP_SLACK_MARGIN = $(or $(SETUP_SLACK_MARGIN),0)
 export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# release 1.6: routed wires extracted by the open extractor, as sign-off
+# extracts them (ROUTED_EXTRACTION=open), and a last hold round on them
+# (OPEN_ROUTED_REPAIR_TCL) to the margin TILE_OPEN_HOLD_MARGIN (ps)
+export ROUTED_EXTRACTION
+export OPEN_ROUTED_REPAIR_TCL
+export OPEN_HOLD_SLACK_MARGIN = $(TILE_OPEN_HOLD_MARGIN)

@@ -9,9 +9,17 @@ if {[info exists ::env(LAYOUT_ROUTED_REPAIR_TCL)] && $::env(LAYOUT_ROUTED_REPAIR
     set ::clock_tree_built 1
     read_sdc $::env(TILE_FLOW_SDC)
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source [file join [file dirname [info script]] ../common/open_extraction.tcl]
+    extract_routed_wires
     source [file join [file dirname [info script]] ../common/port_references.tcl]
     reference_ports_by_corner
   }
   source $::env(LAYOUT_ROUTED_REPAIR_TCL)
+
+  # release 1.6: hold repaired once more on the open extractor's wires,
+  # which sign-off reads
+  source [file join [file dirname [info script]] ../common/open_extraction.tcl]
+  if {[open_extraction_set]} {
+    source $::env(OPEN_ROUTED_REPAIR_TCL)
+  }
 }

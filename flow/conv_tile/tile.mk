@@ -18,6 +18,7 @@ TILE_NETLIST := $(TILE_BUILD)/synth/conv_tile.v
 TILE_CLOCKS := clk ring_clk
 TILE_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)
 TILE_FINAL := $(TILE_BUILD)/final
+OPEN_EXTRACTION_FILES := flow/common/open_extraction.tcl flow/common/extract_open.tcl
 
 # clock tree bounds in ps: skew within 30 ps of the mean at the port
 # registers, and a slew aim at the register clock pins at the slow corner.
@@ -39,7 +40,7 @@ TILE_LAYOUT_SETTINGS := WORK_HOME=$(abspath $(TILE_BUILD)) DONT_USE_CELLS='$(ASA
 TILE_GRADE_SETTINGS := $(CLK_PERIOD_PS) $(TILE_GATE_OUTSIDE_PCT) $(TILE_HOLD_SLACK_MARGIN) $(TILE_ROWS) $(TILE_PIN_DEF) \
 	$(TILE_INPUT_MIN_PCT) $(TILE_SCAN_ORDER) $(ELECTRICAL_ALL_NETS) $(LAYOUT_HOLD_REPAIR_TCL) \
 	$(LAYOUT_ROUTED_REPAIR_TCL) $(TILE_ESTIMATES_TCL) $(TILE_SETUP_SLACK_MARGIN) $(PORT_REFERENCE_BY_CORNER) \
-	$(PORT_OUTPUT_TIMING_TCL)
+	$(PORT_OUTPUT_TIMING_TCL) $(ROUTED_EXTRACTION) $(OPEN_ROUTED_REPAIR_TCL) $(TILE_OPEN_HOLD_MARGIN)
 
 .PHONY: tile-synth tile-place tile-check tile-equivalence tile-early tile-final tile-views FORCE
 
@@ -99,7 +100,8 @@ $(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
 # floorplan: outline, scan flops, taps and grid
 TILE_COMMON_INPUTS = $(TILE_CONFIG) flow/conv_tile/set_rc.tcl flow/common/scan.tcl flow/common/write_def.tcl \
 	tools/tools.mk flow/common/asap7.mk $(LAYOUT_HOLD_REPAIR_TCL) $(TILE_ESTIMATES_TCL) \
-	$(if $(PORT_REFERENCE_BY_CORNER),flow/common/port_references.tcl flow/common/port_slack.tcl) $(PORT_OUTPUT_TIMING_TCL)
+	$(if $(PORT_REFERENCE_BY_CORNER),flow/common/port_references.tcl flow/common/port_slack.tcl) $(PORT_OUTPUT_TIMING_TCL) \
+	$(if $(ROUTED_EXTRACTION),$(OPEN_EXTRACTION_FILES)) $(OPEN_ROUTED_REPAIR_TCL)
 TILE_floorplan_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_COMMON_INPUTS) \
 	flow/conv_tile/outline.tcl flow/conv_tile/scan_swap.tcl flow/conv_tile/pdn.tcl
 TILE_floorplan_SETTINGS = $(ASAP7_DONT_USE)
@@ -227,7 +229,8 @@ $(TILE_VIEWS)/conv_tile.sdc: $(TILE_SDC)
 
 define tile_view_rules
 TILE_views_$(1)_INPUTS = $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/conv_tile.sdc \
-	flow/conv_tile/views.tcl flow/conv_tile/set_rc.tcl tools/tools.mk
+	flow/conv_tile/views.tcl flow/conv_tile/set_rc.tcl tools/tools.mk \
+	$(if $(ROUTED_EXTRACTION),$(OPEN_EXTRACTION_FILES))
 
 $(TILE_STAMPS)/views_$(1).sum: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/conv_tile.sdc
 
@@ -238,6 +241,7 @@ $(TILE_FINAL)/conv_tile_$(1).lib: $(TILE_STAMPS)/views_$(1).sum
 	VIEW_CORNER=$(1) VIEW_LIBS="$(TILE_LIBS_$(1))" VIEW_DATABASE=$(TILE_RESULTS)/6_final.odb \
 	VIEW_SDC=$(TILE_VIEWS)/conv_tile.sdc VIEW_RC=flow/conv_tile/set_rc.tcl PLATFORM_DIR=$(ASAP7_PLATFORM) \
 	VIEW_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules VIEW_DIR=$(TILE_FINAL) \
+	ROUTED_EXTRACTION=$(ROUTED_EXTRACTION) EXTRACT_LEFS="$(TILE_LEFS)" \
 	  $(call layout_script,flow/conv_tile/views.tcl) > $(TILE_LOGS)/views_$(1).log 2>&1 \
 	  || { tail -20 $(TILE_LOGS)/views_$(1).log; rm -f $$@; exit 1; }; \
 	echo "views_$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(TILE_LOGS)/times.txt

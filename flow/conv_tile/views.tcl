@@ -13,8 +13,14 @@ set_propagated_clock [all_clocks]
 source $::env(VIEW_RC)
 
 # asap7 has one set of extraction rules, so the three corners' parasitics are equal
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $views/conv_tile_$corner.spef
+# release 1.6: extracted as sign-off extracts them
+source [file join [file dirname [info script]] ../common/open_extraction.tcl]
+if {[open_extraction_set]} {
+  open_extraction $views/conv_tile_$corner.spef
+} else {
+  extract_parasitics -ext_model_file $::env(VIEW_RULES)
+  write_spef $views/conv_tile_$corner.spef
+}
 read_spef $views/conv_tile_$corner.spef
 
 report_worst_slack -max

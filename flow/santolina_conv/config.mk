@@ -100,3 +100,10 @@ export ROUTED_SETUP_SLACK_MARGIN = $(or $(SETUP_SLACK_MARGIN),0)
 # the routed repair takes TOP_ROUTED_HOLD_MARGIN (ps) where set: sign-off read
 # the top's worst ends about 5 ps below the flow's extracted view
 export ROUTED_HOLD_SLACK_MARGIN = $(or $(TOP_ROUTED_HOLD_MARGIN),$(HOLD_SLACK_MARGIN))
+
+# release 1.6: routed wires extracted by the open extractor, as sign-off
+# extracts them (ROUTED_EXTRACTION=open), and a last hold round on them
+# (OPEN_ROUTED_REPAIR_TCL) to the margin TOP_OPEN_HOLD_MARGIN (ps)
+export ROUTED_EXTRACTION
+export OPEN_ROUTED_REPAIR_TCL
+export OPEN_HOLD_SLACK_MARGIN = $(TOP_OPEN_HOLD_MARGIN)

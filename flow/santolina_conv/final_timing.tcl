@@ -1,5 +1,12 @@
 source [file join [file dirname [info script]] corners.tcl]
 
+# release 1.6: the final wires extracted as sign-off extracts them, in place
+# of the router's own file
+source [file join [file dirname [info script]] ../common/open_extraction.tcl]
+if {[open_extraction_set]} {
+  open_extraction $::env(RESULTS_DIR)/6_final.spef
+}
+
 # the flow reads the extracted wires once, which leaves the fast corner's hold
 # a few ps off, so each corner reads them again
 foreach corner $::env(CORNERS) {

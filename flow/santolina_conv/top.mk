@@ -8,6 +8,7 @@ TOP_RTL := rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
 TOP_SDC := constraints/santolina_conv_func.sdc
 TOP_SETTINGS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/set_rc.tcl $(TOP_ESTIMATES_TCL) $(LAYOUT_HOLD_REPAIR_TCL) \
 	$(if $(PORT_REFERENCE_BY_CORNER),flow/common/port_references.tcl flow/common/port_slack.tcl) $(PORT_OUTPUT_TIMING_TCL)
+TOP_OPEN_EXTRACTION := $(if $(ROUTED_EXTRACTION),flow/common/open_extraction.tcl flow/common/extract_open.tcl)
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl scan_swap.tcl tiles.tcl pdn.tcl)
 TOP_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 
@@ -167,7 +168,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/global_route.tc
 	flow/common/electrical.tcl
 	$(call top_layout,do-5_1_grt,global_route)
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/repair_constraints.tcl $(LAYOUT_ROUTED_REPAIR_TCL)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/repair_constraints.tcl $(LAYOUT_ROUTED_REPAIR_TCL) \
+	$(TOP_OPEN_EXTRACTION) $(OPEN_ROUTED_REPAIR_TCL)
 	$(call top_layout,do-5_2_route,detail_route)
 
 # filler cells in every free site
@@ -175,7 +177,7 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_2_route.odb
 	$(call top_layout,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc,fill)
 
 # final database, netlist, extraction and timing at each corner
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/final_timing.tcl flow/common/electrical.tcl
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/final_timing.tcl flow/common/electrical.tcl $(TOP_OPEN_EXTRACTION)
 	$(call top_layout,do-6_report,final_report)
 
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.odb
@@ -216,12 +218,13 @@ $(TOP_FINAL)/views.sdc: $(TOP_SDC)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 define top_view_rules
-$(TOP_FINAL)/santolina_conv_$(1).lib: $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/views.sdc $(TOP_FLOW)/views.tcl
+$(TOP_FINAL)/santolina_conv_$(1).lib: $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/views.sdc $(TOP_FLOW)/views.tcl $(TOP_OPEN_EXTRACTION)
 	mkdir -p $(TOP_FINAL)
 	VIEW_CORNER=$(1) VIEW_LIBS="$(TOP_LIBS_$(1)) $(TOP_TILE_VIEWS)/conv_tile_$(1).lib" \
 	VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_FINAL)/views.sdc \
 	VIEW_RC=$(TOP_FLOW)/set_rc.tcl PLATFORM_DIR=$(ASAP7_PLATFORM) \
 	VIEW_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules VIEW_DIR=$(TOP_FINAL) \
+	ROUTED_EXTRACTION=$(ROUTED_EXTRACTION) EXTRACT_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_TILE_LEF)" \
 	  $(call layout_script,$(TOP_FLOW)/views.tcl) > $(TOP_FINAL)/views_$(1).log 2>&1 \
 	  || { tail -20 $(TOP_FINAL)/views_$(1).log; rm -f $$@; exit 1; }
 
