@@ -8,7 +8,7 @@
 set ::open_extraction_script [file join [file dirname [file normalize [info script]]] extract_open.tcl]
 
 proc open_extraction {spef} {
-  set def [file rootname $spef].def
+  set def [file rootname $spef]_open.def
   set log [file rootname $spef].log
   write_def $def
   if {[info exists ::env(EXTRACT_LEFS)]} {
