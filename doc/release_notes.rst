@@ -6,7 +6,7 @@ Release 1.5
 
 Release 1.5 lays out both grades again with every port timed in the flow as sign-off times it. Function, RTL, register map, chains, budgets and margins are release 1.4's, but for the 1.06 GHz top's routed hold margin, and each grade keeps its period and release 1.1's outline, pins and pin order. Release 1.4's flow took each port's reference register from the mean clock arrival of both corners together; release 1.5's repair and final report take the fast corner's register for hold and the slow corner's for setup, as sign-off does one corner at a time, and count output delays from the arrival that sign-off counts (specification, Port timing by corner). The 20 worst ports of each kind at each tile now agree with sign-off within 1.3 ps in hold and 4.0 ps in setup, against 1.2 and 37.3 ps before; the rest of the gap comes from the extraction (run record Port timing of release 1.5). The tiles' placement and clock trees are release 1.4's.
 
-Release 1.4's tops were not signed off in a release run: in ``release-1.4`` their sign-offs were still running when the session ended, and only ``record-1.4`` signed off those layouts, which failed on levels at 1.06 GHz and on the hold goal at 1.15 GHz. Release 1.5 has not had its release run either. ``make release-run`` is planned to take about 3.5 hours (run record, Release run plan), and until it has run release 1.5's figures are those of ``record-1.5``.
+Release 1.4's tops were not signed off in a release run: in ``release-1.4`` their sign-offs were still running when the session ended, and only ``record-1.4`` signed off those layouts, which failed on levels at 1.06 GHz and on the hold goal at 1.15 GHz. Release 1.5 was signed off in its own release run, ``release-1.5`` (``make release-run`` from a clean clone of commit 00c4880, 245.5 minutes against a plan of 4 hours, run record Release run): all four levels got SIGNOFF PASS under the release bars with ``record-1.5``'s figures, every own check of both grades passed but the listed miss ``hold-cells-1.5`` (4,165 hold cells at the 1.06 GHz top against 3,069), releases 1.0 to 1.4 were rebuilt to their hashes, and the 36 views of both grades equal ``record-1.5``'s. Their hashes are in runs/release_1_5.sha256 (``make release-1.5-check``).
 
 Exit criteria
 ~~~~~~~~~~~~~
@@ -23,6 +23,9 @@ Exit criteria
    * - sign-off of the top (``record-1.5``)
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
+   * - release run ``release-1.5``, release bars
+     - SIGNOFF PASS for tile (30 checks) and top (31 checks); own checks passed but ``hold-cells-1.5``
+     - SIGNOFF PASS for tile (30 checks) and top (31 checks); own checks passed
    * - release 1.1's outline, pins and pin order (``[frozen]``)
      - kept at both levels
      - kept at both levels

@@ -612,6 +612,39 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 
      - 
      - largest gap among the 20 worst ports, hold and setup: tiles 1.3 and 4.0 ps, tops 9.0 and 8.3 ps; on sign-off's wires 0.5 and 3.6 ps
+   * - ``release-1.5``
+     - 00c4880, ``make release-run`` from a clean clone, release bars
+     - both, both grades
+     - releases 1.0 and 1.1 rebuilt, both grades of release 1.5 laid out equal to ``record-1.5`` (36 views, file for file), full sign-off of all four levels, own checks of both grades, releases 1.2 to 1.4 rebuilt and releases 1.0 to 1.4 held to their hashes; 245.5 min
+     - as ``record-1.5``
+     - 0
+     - as ``record-1.5``
+     - 0
+     - 0
+     - as ``record-1.5``
+     - SIGNOFF PASS at all four levels under the release bars; every own check passed but the listed miss ``hold-cells-1.5`` (4,165 over 3,069)
+   * - ``clock-corr-1.5``
+     - 25e02d4's scripts on ``record-1.5``'s routed levels, timed on the flow's and on sign-off's extracted wires
+     - both, both grades
+     - register hold ends and clock arrivals
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - largest gap among the 20 worst register hold ends: tiles 1.1 and 1.3 ps, tops 10.3 and 6.1 ps; clock arrivals at the 20 latest and earliest registers: tiles within 1.7 ps, tops 8.1 to 15.8 ps
+   * - ``layout-1.6a``
+     - 25e02d4 with 6ae9fd5, ``make r16-views``; sign-off ``--only timing`` of the 1.06 GHz tile and ``--only slack`` of both tops
+     - both, both grades
+     - GDS, flow final reports, sign-off slack of three levels
+     - +17.0 tile, +100.6 top at 1.06 GHz; +26.2 tile (flow), +61.6 top at 1.15 GHz
+     - 0
+     - +9.6, +10.3 at 1.06 GHz; +10.0 (flow), +10.7 at 1.15 GHz
+     - 0
+     - 
+     - 
+     - hold cells 118 and 182 tile, 2,504 (within 3,069) and 1,588 top; flow and sign-off within 1.1 ps in hold at the tops
 
 Records of the runs that decided something:
 
@@ -633,7 +666,8 @@ Records of the runs that decided something:
 - ``release-1.2``: :doc:`release_1_2`
 - ``hold-count`` to ``hold-c3``, ``hold-s1``, ``record-1.3``, ``checks-1.3`` and ``release-1.3``: :doc:`hold_recovery`
 - ``hold-trace-1.3``, ``tree-1150``, ``hold-d1`` to ``hold-d7``, ``final-1.4``, ``record-1.4`` and ``release-1.4``: :doc:`hold_repair_1_4`
-- ``port-corr-1.4``, ``layout-1.5a``, ``record-1.5`` and ``port-corr-1.5``: :doc:`release_1_5`
+- ``port-corr-1.4``, ``layout-1.5a``, ``record-1.5``, ``port-corr-1.5`` and ``release-1.5``: :doc:`release_1_5`
+- ``clock-corr-1.5`` and ``layout-1.6a``: :doc:`release_1_6`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
