@@ -59,6 +59,9 @@ package santolina_pkg;
   // ring command byte
   localparam int RING_CMD_READ = 7;
   localparam int RING_CMD_DONE = 6;
+  // set by a tile that is locked for an apply it has not yet acknowledged
+  // as a frame to the top's node passes, and cleared by the top's node
+  localparam int RING_CMD_LOCKED = 5;
 
   // top node registers
   localparam logic [7:0] TOP_REG_DEPTH_LO = 8'h00;

@@ -91,10 +91,16 @@ module tile_ring_node
     end
   end
 
-  // the done bit goes out with the command byte, before the address is known
+  // the done bit goes out with the command byte, before the address is known.
+  // a frame to the top's node that passes while the lock waits for its
+  // acknowledge is dropped here if it is an APPLY, so its command byte tells
+  // the top's node so
   always_ff @(posedge ring_clk) begin
     if (ring_in_valid && position == 2'd0 && ring_in_data[3:0] == tile_id) begin
       ring_out_data <= ring_in_data | (RING_W'(1) << RING_CMD_DONE);
+    end else if (ring_in_valid && position == 2'd0 && ring_in_data[3:0] == TOP_NODE && lock
+                 && !lock_acknowledge_sync) begin
+      ring_out_data <= ring_in_data | (RING_W'(1) << RING_CMD_LOCKED);
     end else if (read && read_hit) begin
       ring_out_data <= read_value;
     end else begin

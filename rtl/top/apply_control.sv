@@ -5,6 +5,7 @@ module apply_control
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               request,
+  input  logic               hold,
   input  logic [BLOCK_W-1:0] request_block,
   input  logic [SET_W-1:0]   request_depth,
   input  logic [BLOCK_W-1:0] block,
@@ -13,6 +14,7 @@ module apply_control
   output logic               start_hold,
   output logic               take_wanted,
   output logic               unlock_wanted,
+  output logic               cancelling,
   output logic [SET_W-1:0]   depth,
   output logic               acknowledge,
   output logic [2:0]         result
@@ -33,6 +35,7 @@ module apply_control
   state_t             state_q;
   state_t             state_next;
   logic               request_sync;
+  logic               hold_sync;
   logic               low_seen_q;
   logic [BLOCK_W-1:0] block_q;
   logic [BLOCK_W-1:0] ahead;
@@ -45,6 +48,12 @@ module apply_control
     .clk(clk),
     .d  (request),
     .q  (request_sync)
+  );
+
+  sync_2ff u_hold_sync (
+    .clk(clk),
+    .d  (hold),
+    .q  (hold_sync)
   );
 
   // a request that is high from reset on was raised before the core could
@@ -130,7 +139,10 @@ module apply_control
   end
 
   assign start_hold = (state_q == EVALUATE) | ((state_q == WAIT_BLOCK) & block_match);
-  assign take_wanted = (state_q == WAIT_BLOCK) & block_match;
-  assign unlock_wanted = (state_q == UNLOCK);
+  // a held command waits for an APPLY frame on its way to the ring node,
+  // whose locks it may need
+  assign take_wanted = (state_q == WAIT_BLOCK) & block_match & !hold_sync;
+  assign unlock_wanted = (state_q == UNLOCK) & !hold_sync;
+  assign cancelling = (result == RESULT_CANCELLED);
 
 endmodule

@@ -102,6 +102,7 @@ module santolina_conv
 
   // ring crossings
   logic                                 apply_request;
+  logic                                 apply_hold;
   logic [BLOCK_W-1:0]                   apply_block;
   logic [SET_W-1:0]                     apply_depth;
   logic                                 apply_acknowledge;
@@ -225,6 +226,7 @@ module santolina_conv
     .release_next     (release_next),
     .staged_all       (staged_all),
     .apply_request    (apply_request),
+    .apply_hold       (apply_hold),
     .apply_block      (apply_block),
     .apply_depth      (apply_depth),
     .apply_acknowledge(apply_acknowledge),
@@ -981,6 +983,7 @@ module santolina_conv
     .replay_event      (replay_event),
     .fault_event       (fault_event),
     .apply_request     (apply_request),
+    .apply_hold        (apply_hold),
     .apply_block       (apply_block),
     .apply_depth       (apply_depth),
     .apply_acknowledge (apply_acknowledge),

@@ -21,6 +21,7 @@ module sequencer
   input  logic                  staged_all,
 
   input  logic                  apply_request,
+  input  logic                  apply_hold,
   input  logic [BLOCK_W-1:0]    apply_block,
   input  logic [SET_W-1:0]      apply_depth,
   output logic                  apply_acknowledge,
@@ -78,6 +79,7 @@ module sequencer
   logic               start_hold;
   logic               take_wanted;
   logic               unlock_wanted;
+  logic               cancelling;
   logic [SET_W-1:0]   command_depth;
   logic               take_go;
   logic               unlock_go;
@@ -105,6 +107,7 @@ module sequencer
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .request      (apply_request),
+    .hold         (apply_hold),
     .request_block(apply_block),
     .request_depth(apply_depth),
     .block        (block_q),
@@ -113,14 +116,16 @@ module sequencer
     .start_hold   (start_hold),
     .take_wanted  (take_wanted),
     .unlock_wanted(unlock_wanted),
+    .cancelling   (cancelling),
     .depth        (command_depth),
     .acknowledge  (apply_acknowledge),
     .result       (apply_result)
   );
 
-  // operation select
+  // operation select. a cancel unlocks whatever the tiles' locks, and a
+  // tile that is not locked ignores it
   assign take_go = !restart & take_wanted & at_start & !verdict_pending & staged_all;
-  assign unlock_go = !restart & unlock_wanted & staged_all & (phase_q != READ_BACK);
+  assign unlock_go = !restart & unlock_wanted & (staged_all | cancelling) & (phase_q != READ_BACK);
   assign apply_go = take_go | unlock_go;
 
   assign acc_go = !restart & !apply_go & (phase_q == ACCUMULATE) & act_head_valid

@@ -25,6 +25,7 @@ module top_ring_node
   input  logic               fault_event,
 
   output logic               apply_request,
+  output logic               apply_hold,
   output logic [BLOCK_W-1:0] apply_block,
   output logic [SET_W-1:0]   apply_depth,
   input  logic               apply_acknowledge,
@@ -36,6 +37,12 @@ module top_ring_node
   input  logic               inject_acknowledge
 );
 
+  logic [1:0]         entry_position_q;
+  logic               entry_command;
+  logic               entry_apply_q;
+  logic               entry_apply;
+  logic [3:0]         hold_count_q;
+  logic               incomplete_q;
   logic [1:0]         position_q;
   logic               is_command;
   logic               is_data;
@@ -43,6 +50,8 @@ module top_ring_node
   logic               hit;
   logic               frame_hit_q;
   logic               frame_read_q;
+  logic               frame_locked_q;
+  logic [RING_W-1:0]  node_data;
   logic [RING_W-1:0]  frame_address_q;
   logic               write;
   logic               write_apply;
@@ -80,6 +89,53 @@ module top_ring_node
 
   always_ff @(posedge ring_clk) begin
     entry_data <= ring_in_data;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      entry_position_q <= '0;
+    end else if (!ring_in_valid | (entry_position_q == 2'd2)) begin
+      entry_position_q <= '0;
+    end else begin
+      entry_position_q <= entry_position_q + 1'b1;
+    end
+  end
+
+  assign entry_command = ring_in_valid & (entry_position_q == 2'd0);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      entry_apply_q <= 1'b0;
+    end else if (entry_command) begin
+      entry_apply_q <= (ring_in_data[3:0] == TOP_NODE) & !ring_in_data[RING_CMD_READ];
+    end else if (ring_in_valid & (entry_position_q == 2'd1)) begin
+      entry_apply_q <= entry_apply_q & (ring_in_data == TOP_REG_APPLY);
+    end
+  end
+
+  assign entry_apply = ring_in_valid & (entry_position_q == 2'd2) & entry_apply_q;
+
+  // an APPLY frame that enters while the pending apply waits for tiles that
+  // its own frame passed locked holds the core off that apply until the
+  // frame has passed this node. Its locks then serve the pending apply, which
+  // cannot end before the frame arrives, so the frame is refused. The count
+  // covers the 13 cycles to this node and two more.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      hold_count_q <= '0;
+    end else if (entry_apply & pending_q & incomplete_q) begin
+      hold_count_q <= 4'd15;
+    end else if (hold_count_q != '0) begin
+      hold_count_q <= hold_count_q - 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      apply_hold <= 1'b0;
+    end else begin
+      apply_hold <= (entry_apply & pending_q & incomplete_q) | (hold_count_q > 4'd1);
+    end
   end
 
   // frame position of the byte arriving from the last tile
@@ -125,6 +181,7 @@ module top_ring_node
   always_ff @(posedge ring_clk) begin
     if (is_command) begin
       frame_read_q <= node_in_data[RING_CMD_READ];
+      frame_locked_q <= node_in_data[RING_CMD_LOCKED];
     end
   end
 
@@ -170,13 +227,21 @@ module top_ring_node
     end
   end
 
+  // the tiles' locked bit leaves the frame here
+  always_comb begin
+    node_data = node_in_data;
+    if (is_command & (node_in_data[3:0] == TOP_NODE)) begin
+      node_data[RING_CMD_LOCKED] = 1'b0;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (hit) begin
-      ring_out_data <= node_in_data | (RING_W'(1) << RING_CMD_DONE);
+      ring_out_data <= node_data | (RING_W'(1) << RING_CMD_DONE);
     end else if (is_data & frame_hit_q & frame_read_q) begin
       ring_out_data <= read_value;
     end else begin
-      ring_out_data <= node_in_data;
+      ring_out_data <= node_data;
     end
   end
 
@@ -244,9 +309,12 @@ module top_ring_node
   // the result is stable while the acknowledge is high
   assign apply_done = apply_request & apply_acknowledge_sync;
 
+  // a new command whose frame a locked tile dropped is incomplete: it waits
+  // for another APPLY frame to lock that tile
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       pending_q <= 1'b0;
+      incomplete_q <= 1'b0;
       apply_request <= 1'b0;
       outcome_q <= '0;
       refused_q <= 1'b0;
@@ -260,6 +328,7 @@ module top_ring_node
       end
       if (write_apply & !pending_q) begin
         pending_q <= 1'b1;
+        incomplete_q <= frame_locked_q;
       end
       if (write & (frame_address_q == TOP_REG_APPLY_STATUS)) begin
         refused_q <= 1'b0;
