@@ -21,8 +21,8 @@ FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 # release 1.1 is release 1.0's layout with the requantizer ECO on the tile
 # (eco/); signoff/LEVEL.toml are release 1.0's configurations, and
-# signoff/LEVEL_eco.toml release 1.1's
-RELEASE_CONFIGS := $(foreach level,$(LEVELS),signoff/$(level)_eco.toml)
+# signoff/LEVEL_eco.toml release 1.1's. the function checks run on the
+# present sources, under release 1.6's configurations
 SIGNOFF_JOBS ?= 7
 CHECKS := $(BUILD)/checks
 
@@ -50,7 +50,7 @@ lock:
 # testbench and design checks of both levels of the release, from the sources alone
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$${level}_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECKS)/$$level.function || exit 1; \
+	  signoff run signoff/$${level}_1_6.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECKS)/$$level.function || exit 1; \
 	done
 
 # constraints and taps of each level before routing
@@ -78,7 +78,7 @@ GRADE_PERIOD_PS := 869.5
 GRADE_TILE_ROWS := 296
 GRADE_GATE_OUTSIDE_PCT := 60
 GRADE_TILE_HOLD_MARGIN := 8
-grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) TILE_SOURCES=. \
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) TILE_SOURCES=$(R11_SOURCES) \
 	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) TILE_HOLD_SLACK_MARGIN=$(GRADE_TILE_HOLD_MARGIN) \
 	TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspath $(TILE_ECO_FINAL)/conv_tile.def) $(1)
 
@@ -100,7 +100,7 @@ R13_TOP_SETUP_MARGIN := 60
 R13_TOP_HOLD_MARGIN := 12
 # half the 2,285 hold cells of release 1.2's tile
 R13_HOLD_CELLS_MAX := 1142
-r13_settings = TILE_SOURCES=. TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspath $(TILE_ECO_FINAL)/conv_tile.def) \
+r13_settings = TILE_SOURCES=$(R11_SOURCES) TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspath $(TILE_ECO_FINAL)/conv_tile.def) \
 	TILE_INPUT_MIN_PCT=$(R13_INPUT_MIN_PCT) TILE_SCAN_ORDER=branches TOP_SCAN_ORDER=branches \
 	TOP_SETUP_SLACK_MARGIN=$(R13_TOP_SETUP_MARGIN) TOP_HOLD_SLACK_MARGIN=$(R13_TOP_HOLD_MARGIN) FLAT_HOLD_MIN_PS=8 HOLD_CELLS_MAX=$(R13_HOLD_CELLS_MAX)
 r13_make = $(MAKE) --no-print-directory BUILD=$(R13_BUILD) GRADE=1.3 $(r13_settings) $(1)
@@ -152,7 +152,7 @@ r13-pictures:
 # tops.
 R14_BUILD := $(BUILD)/release_1_4
 R14_1150_BUILD := $(BUILD)/release_1_4_1150
-r14_settings = TILE_SOURCES=. TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspath $(TILE_ECO_FINAL)/conv_tile.def) \
+r14_settings = TILE_SOURCES=$(R11_SOURCES) TILE_ROWS=$(GRADE_TILE_ROWS) TILE_PIN_DEF=$(abspath $(TILE_ECO_FINAL)/conv_tile.def) \
 	TILE_INPUT_MIN_PCT=$(R13_INPUT_MIN_PCT) TILE_SCAN_ORDER=branches TOP_SCAN_ORDER=branches FLAT_HOLD_MIN_PS=8 \
 	ELECTRICAL_ALL_NETS=1 LAYOUT_HOLD_REPAIR_TCL=$(abspath tools/hold_repair.tcl) \
 	LAYOUT_ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl) TOP_ESTIMATES_TCL=$(abspath tools/estimates.tcl) \
@@ -241,19 +241,21 @@ r15-pictures:
 # level's hold goal with 0.5 ps for the gap that remains on matched wires; the
 # router's own rounds at the tops keep 12 ps, since they read the spine's
 # deep clock leaves up to 15 ps early and the open round pads what they miss.
+# the 1.15 GHz tile repairs setup to 24 ps: without a margin its scan_in[5]
+# input path, padded for hold, ended at +12.4 ps against the goal of +17.7 ps.
 R16_BUILD := $(BUILD)/release_1_6
 R16_1150_BUILD := $(BUILD)/release_1_6_1150
-r16_settings = $(r15_settings) ROUTED_EXTRACTION=open OPEN_ROUTED_REPAIR_TCL=$(abspath tools/open_routed_repair.tcl)
+r16_settings = $(r15_settings) TILE_SOURCES=. TOP_SOURCES=. ROUTED_EXTRACTION=open OPEN_ROUTED_REPAIR_TCL=$(abspath tools/open_routed_repair.tcl)
 r16_make = $(MAKE) --no-print-directory BUILD=$(R16_BUILD) GRADE=1.6 $(r16_settings) \
 	TILE_ESTIMATES_TCL=$(abspath tools/estimates.tcl) TILE_SETUP_SLACK_MARGIN=18 TOP_SETUP_SLACK_MARGIN=92 \
 	TOP_ROUTED_HOLD_MARGIN=12 TILE_OPEN_HOLD_MARGIN=9 TOP_OPEN_HOLD_MARGIN=10 \
 	HOLD_CELLS_MAX=147 HOLD_CELLS_TOP_MAX=3069 $(1)
 r16_1150_make = $(MAKE) --no-print-directory BUILD=$(R16_1150_BUILD) GRADE=1.6-1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) $(r16_settings) TILE_CTS_ROOT=centroid \
-	TOP_SETUP_SLACK_MARGIN=45 TOP_ROUTED_HOLD_MARGIN=12 TILE_OPEN_HOLD_MARGIN=5.5 TOP_OPEN_HOLD_MARGIN=10.5 \
-	HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
+	TILE_SETUP_SLACK_MARGIN=24 TOP_SETUP_SLACK_MARGIN=45 TOP_ROUTED_HOLD_MARGIN=12 TILE_OPEN_HOLD_MARGIN=5.5 \
+	TOP_OPEN_HOLD_MARGIN=10.5 HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
 
-.PHONY: r16-views r16-views-1060 r16-views-1150 clock-correlation-1.5 clock-correlation-1.6
+.PHONY: r16-views r16-views-1060 r16-views-1150 r16-checks r16-pictures clock-correlation-1.5 clock-correlation-1.6
 r16-views: r16-views-1060 r16-views-1150
 
 r16-views-1060: $(TILE_ECO_FINAL)/conv_tile.def
@@ -263,6 +265,21 @@ r16-views-1060: $(TILE_ECO_FINAL)/conv_tile.def
 r16-views-1150: $(TILE_ECO_FINAL)/conv_tile.def
 	$(call r16_1150_make,tile-final tile-views)
 	$(call r16_1150_make,top-final top-views-final)
+
+R16_OWN_CHECKS = $(R13_OWN_CHECKS)
+
+r16-checks:
+	@status=0; \
+	for check in $(R16_OWN_CHECKS); do \
+	  $(call r16_make,$$check) || { echo "own check $$check of release 1.6 at 1.06 GHz: FAIL"; status=1; }; \
+	  $(call r16_1150_make,$$check) || { echo "own check $$check of release 1.6 at 1.15 GHz: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+r16-pictures:
+	$(call r16_make,pictures-routed PICTURE_TAG=_1_6)
+	$(call r16_1150_make,pictures-routed PICTURE_TAG=_1_6_1150)
+	$(call r16_make,picture-hold-top PICTURE_TAG=_1_6)
 
 # each routed level's register hold ends and clock arrivals beside
 # sign-off's, before the release 1.6 change and after it
@@ -311,7 +328,7 @@ grade-checks:
 	done; \
 	exit $$status
 
-# release 1.5: both grades of release 1.5 rebuilt to GDS side by side and
+# release 1.6: both grades of release 1.6 rebuilt to GDS side by side and
 # given the full sign-off, tiles side by side and then tops, since each top's
 # run asks for its tile's; the project's own checks of both grades follow,
 # with their hand-off folders. the earlier releases are rebuilt and held to
@@ -322,7 +339,8 @@ grade-checks:
 # the main figures with runs/signoff.csv, so a layout that moves them is
 # first signed off with SIGNOFF_FLAGS=--record, which writes that file.
 OWN_CHECKS := reset-check
-RELEASE_HASH_CHECKS := release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check
+RELEASE_HASH_CHECKS := release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check \
+	release-1.5-check
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
@@ -350,11 +368,11 @@ rebuild_chain = { $(call $(1),tile-final tile-views) && $(call $(1),top-final to
 rebuilds: views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@pids=; \
-	$(call rebuild_chain,r15_make,1.5) & pids="$$pids $$!"; \
-	$(call rebuild_chain,r15_1150_make,1.5-1150) & pids="$$pids $$!"; \
+	$(call rebuild_chain,r16_make,1.6) & pids="$$pids $$!"; \
+	$(call rebuild_chain,r16_1150_make,1.6-1150) & pids="$$pids $$!"; \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -n 1 $(SIGNOFF_LOGS)/rebuild-1.5*.log; \
+	tail -n 1 $(SIGNOFF_LOGS)/rebuild-1.6*.log; \
 	exit $$status
 
 # the earlier releases in two lanes of one rebuild at a time, 8 threads in
@@ -364,9 +382,10 @@ release-rebuilds: views
 	@status=0; \
 	{ $(call rebuild_chain,grade_make,1.2-1150) && $(call rebuild_chain,r13_make,1.3) \
 	  && $(call rebuild_chain,r13_1150_make,1.3-1150); } & first=$$!; \
-	{ $(call rebuild_chain,r14_make,1.4) && $(call rebuild_chain,r14_1150_make,1.4-1150); } & second=$$!; \
+	{ $(call rebuild_chain,r14_make,1.4) && $(call rebuild_chain,r14_1150_make,1.4-1150) \
+	  && $(call rebuild_chain,r15_make,1.5) && $(call rebuild_chain,r15_1150_make,1.5-1150); } & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/rebuild-1.[234]*.log; \
+	tail -n 1 $(SIGNOFF_LOGS)/rebuild-1.[2345]*.log; \
 	exit $$status
 
 release-checks:
@@ -382,15 +401,15 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(call step_time,rebuilds,$(MAKE) --no-print-directory rebuilds || status=1); \
-	$(call step_time,tile sign-off,$(call signoff_pair,1_5,signoff/conv_tile_1_5.toml,signoff/conv_tile_1_5_1150.toml,conv_tile)); \
-	$(call step_time,top sign-off,$(call signoff_pair,1_5,signoff/santolina_conv_1_5.toml,signoff/santolina_conv_1_5_1150.toml,santolina_conv)); \
+	$(call step_time,tile sign-off,$(call signoff_pair,1_6,signoff/conv_tile_1_6.toml,signoff/conv_tile_1_6_1150.toml,conv_tile)); \
+	$(call step_time,top sign-off,$(call signoff_pair,1_6,signoff/santolina_conv_1_6.toml,signoff/santolina_conv_1_6_1150.toml,santolina_conv)); \
 	$(if $(BESIDE_OWN_CHECKS),{ beside_status=0; \
 	  $(call step_time,$(BESIDE_OWN_CHECKS),$(MAKE) --no-print-directory $(BESIDE_OWN_CHECKS) || beside_status=1); \
 	  exit $$beside_status; } > $(SIGNOFF_LOGS)/$(BESIDE_OWN_CHECKS).log 2>&1 & beside=$$!;) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
-	$(call step_time,own checks,$(MAKE) --no-print-directory r15-checks || status=1); \
+	$(call step_time,own checks,$(MAKE) --no-print-directory r16-checks || status=1); \
 	$(if $(BESIDE_OWN_CHECKS),wait $$beside || { echo "$(BESIDE_OWN_CHECKS): FAIL"; status=1; }; \
 	  tail -n 8 $(SIGNOFF_LOGS)/$(BESIDE_OWN_CHECKS).log;) \
 	exit $$status

@@ -8,7 +8,7 @@ BUILD ?= build
 # flow variant eco
 TILE_ECO_RESULTS := $(TILE_BUILD)/results/asap7/conv_tile/eco
 TILE_ECO_FINAL := $(TILE_BUILD)/eco
-TILE_ECO_RTL := rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+TILE_ECO_RTL := $(addprefix $(R11_SOURCES)/,rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)))
 TILE_ECO_SYNTH := $(TILE_BUILD)/eco_synth/conv_tile.v
 
 # synthesis of the 1.1 RTL, against which the ECO's netlist is proved

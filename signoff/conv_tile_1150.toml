@@ -1,6 +1,6 @@
 include = "signoff/conv_tile.limits.toml"
 name = "conv_tile-1150"
-design = "designs/grade_1150/conv_tile.json"
+design = "designs/release_1_1_1150/conv_tile.json"
 
 # the 1.15 GHz grade: release 1.1's RTL laid out again at 869.5 ps
 [files]

@@ -1,6 +1,6 @@
 include = "signoff/conv_tile.limits.toml"
 name = "conv_tile-1.3-1150"
-design = "designs/grade_1150/conv_tile.json"
+design = "designs/release_1_1_1150/conv_tile.json"
 
 # release 1.3 at 1.15 GHz: release 1.1's RTL laid out again at 869.5 ps with
 # chains by clock-gate branch and the input hold budget

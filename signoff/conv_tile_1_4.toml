@@ -1,6 +1,6 @@
 include = "signoff/conv_tile.limits.toml"
 name = "conv_tile-1.4"
-design = "designs/conv_tile.json"
+design = "designs/release_1_1/conv_tile.json"
 
 # release 1.4 at 1.06 GHz: release 1.3's tile laid out again with electrical
 # repair of every net, estimates from the extraction rules and hold repair

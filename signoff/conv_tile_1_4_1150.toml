@@ -1,6 +1,6 @@
 include = "signoff/conv_tile.limits.toml"
 name = "conv_tile-1.4-1150"
-design = "designs/grade_1150/conv_tile.json"
+design = "designs/release_1_1_1150/conv_tile.json"
 
 # release 1.4 at 1.15 GHz: release 1.3's tile laid out again at 869.5 ps with
 # electrical repair of every net, estimates from the extraction rules and hold

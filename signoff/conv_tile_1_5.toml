@@ -1,6 +1,6 @@
 include = "signoff/conv_tile.limits.toml"
 name = "conv_tile-1.5"
-design = "designs/conv_tile.json"
+design = "designs/release_1_1/conv_tile.json"
 
 # release 1.5 at 1.06 GHz: release 1.4's tile laid out again with the port
 # delays of every repair and of the final report timed at each corner as

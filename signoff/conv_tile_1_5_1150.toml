@@ -1,6 +1,6 @@
 include = "signoff/conv_tile.limits.toml"
 name = "conv_tile-1.5-1150"
-design = "designs/grade_1150/conv_tile.json"
+design = "designs/release_1_1_1150/conv_tile.json"
 
 # release 1.5 at 1.15 GHz: release 1.4's tile laid out again with the port
 # delays of every repair and of the final report timed at each corner as

@@ -2,9 +2,10 @@ include = "signoff/conv_tile.limits.toml"
 name = "conv_tile-1.6"
 design = "designs/conv_tile.json"
 
-# release 1.6 at 1.06 GHz: release 1.5's tile laid out again with the routed
-# wires of the routed repair, the final report and the views extracted as
-# sign-off extracts them
+# release 1.6 at 1.06 GHz: the tile of the sources with the apply command's
+# repair, laid out with release 1.5's settings and with the routed wires of
+# the routed repair, the final report and the views extracted as sign-off
+# extracts them
 [files]
 synth = "build/release_1_6/conv_tile/synth/conv_tile.v"
 def = "build/release_1_6/conv_tile/final/conv_tile.def"

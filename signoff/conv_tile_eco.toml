@@ -1,6 +1,6 @@
 include = "signoff/conv_tile.limits.toml"
 name = "conv_tile"
-design = "designs/conv_tile.json"
+design = "designs/release_1_1/conv_tile.json"
 
 # release 1.1: the requantizer ECO on the routed release 1.0 tile
 [files]

@@ -1,6 +1,6 @@
 include = ["signoff/santolina_conv.limits.toml", "flow/santolina_conv/power_sources.toml"]
 name = "santolina_conv-1.3"
-design = "designs/santolina_conv.json"
+design = "designs/release_1_1/santolina_conv.json"
 patience = 4
 
 # release 1.3 at 1.06 GHz: the top laid out again with chains by clock-gate

@@ -1,6 +1,6 @@
 include = ["signoff/santolina_conv.limits.toml", "flow/santolina_conv/power_sources.toml"]
 name = "santolina_conv-1.3-1150"
-design = "designs/grade_1150/santolina_conv.json"
+design = "designs/release_1_1_1150/santolina_conv.json"
 patience = 4
 
 # release 1.3 at 1.15 GHz: the top laid out again at 869.5 ps with chains by

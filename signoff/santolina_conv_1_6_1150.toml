@@ -3,9 +3,10 @@ name = "santolina_conv-1.6-1150"
 design = "designs/grade_1150/santolina_conv.json"
 patience = 4
 
-# release 1.6 at 1.15 GHz: release 1.5's top laid out again with the routed
-# wires of the routed repair, the final report and the views extracted as
-# sign-off extracts them
+# release 1.6 at 1.15 GHz: the top of the sources with the apply command's
+# repair, laid out with release 1.5's settings and with the routed wires of
+# the routed repair, the final report and the views extracted as sign-off
+# extracts them
 [files]
 synth = "build/release_1_6_1150/santolina_conv/synth/santolina_conv.v"
 def = "build/release_1_6_1150/santolina_conv/final/santolina_conv.def"
@@ -79,8 +80,8 @@ reason = "test_mode bypasses both reset synchronizers, so in shift mode each res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.apply_request", "u_ring_node.inject_request", "u_ring_node.u_csum_crossing.request", "u_ring_node.u_csum_crossing.request_seen", "u_ring_node.u_fault_crossing.request", "u_ring_node.u_fault_crossing.request_seen", "u_ring_node.u_replay_crossing.request", "u_ring_node.u_replay_crossing.request_seen", "u_sequencer.u_apply.acknowledge", "u_verdict.inject_acknowledge"]
-reason = "four-phase requests and acknowledges of the apply command, the checksum injection and the three event counters; each enters a two-flop synchronizer of the other clock"
+from = ["u_ring_node.apply_request", "u_ring_node.apply_hold", "u_ring_node.inject_request", "u_ring_node.u_csum_crossing.request", "u_ring_node.u_csum_crossing.request_seen", "u_ring_node.u_fault_crossing.request", "u_ring_node.u_fault_crossing.request_seen", "u_ring_node.u_replay_crossing.request", "u_ring_node.u_replay_crossing.request_seen", "u_sequencer.u_apply.acknowledge", "u_verdict.inject_acknowledge"]
+reason = "four-phase requests and acknowledges of the apply command, the checksum injection and the three event counters, and the level that holds the apply command while an APPLY frame travels the ring; each enters a two-flop synchronizer of the other clock"
 
 [[crossing]]
 scheme = "qualified"

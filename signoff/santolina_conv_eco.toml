@@ -1,6 +1,6 @@
 include = ["signoff/santolina_conv.limits.toml", "flow/santolina_conv/power_sources.toml"]
 name = "santolina_conv"
-design = "designs/santolina_conv.json"
+design = "designs/release_1_1/santolina_conv.json"
 patience = 4
 
 # release 1.1: release 1.0's top with the ECO tile, whose GDS is merged in

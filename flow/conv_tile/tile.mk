@@ -9,7 +9,9 @@ TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_LOGS := $(TILE_BUILD)/logs/stages
 
 # the flow builds release 1.0's database from release 1.0's RTL (eco/sources.mk);
-# a speed grade builds from the present RTL (TILE_SOURCES=.)
+# the 1.15 GHz grade of release 1.2 and releases 1.3 to 1.5 build from
+# release 1.1's (TILE_SOURCES=$(R11_SOURCES)), release 1.6 from the present
+# RTL (TILE_SOURCES=.)
 TILE_SOURCES ?= $(FROZEN_SOURCES)
 TILE_RTL := $(addprefix $(TILE_SOURCES)/,rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)))
 TILE_SDC := constraints/conv_tile_func.sdc

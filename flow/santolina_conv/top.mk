@@ -3,8 +3,11 @@ TOP_BUILD := $(abspath $(BUILD)/santolina_conv)
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/santolina_conv/base
 TOP_VIEWS := $(TOP_BUILD)/views
 
-TOP_RTL := rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
-           $(sort $(wildcard rtl/top/*.sv)) rtl/tile/conv_tile.sv
+# releases 1.0 to 1.5 build from release 1.1's sources (eco/sources.mk),
+# release 1.6 from the present ones (TOP_SOURCES=.)
+TOP_SOURCES ?= $(R11_SOURCES)
+TOP_RTL := $(addprefix $(TOP_SOURCES)/,rtl/santolina_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+           $(sort $(wildcard rtl/top/*.sv)) rtl/tile/conv_tile.sv)
 TOP_SDC := constraints/santolina_conv_func.sdc
 TOP_SETTINGS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/set_rc.tcl $(TOP_ESTIMATES_TCL) $(LAYOUT_HOLD_REPAIR_TCL) \
 	$(if $(PORT_REFERENCE_BY_CORNER),flow/common/port_references.tcl flow/common/port_slack.tcl) $(PORT_OUTPUT_TIMING_TCL)
