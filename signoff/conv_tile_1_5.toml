@@ -78,13 +78,20 @@ modes = ["func", "shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# chains 0 to 10 on the core clock take the core ports' 70% in functional mode
-# (608.65 ps), and the ring's chain 4.0 ns
+# in functional mode the ring's chain 11 takes the ring ports' 4.0 ns, and
+# chains 0 to 10 on the core clock the core ports' 70% of the period; the
+# chain 11 entry comes first, since the first entry that matches binds
+[[timing.port]]
+name = ["scan_in[11]", "scan_out[11]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.6086]
-output_ns = [0.0, 0.6086]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
