@@ -41,7 +41,8 @@ module top_ring_node
   logic               entry_command;
   logic               entry_apply_q;
   logic               entry_apply;
-  logic [3:0]         hold_count_q;
+  logic [4:0]         transit_count_q;
+  logic               in_transit;
   logic               incomplete_q;
   logic [1:0]         position_q;
   logic               is_command;
@@ -115,26 +116,31 @@ module top_ring_node
 
   assign entry_apply = ring_in_valid & (entry_position_q == 2'd2) & entry_apply_q;
 
-  // an APPLY frame that enters while the pending apply waits for tiles that
-  // its own frame passed locked holds the core off that apply until the
-  // frame has passed this node. Its locks then serve the pending apply, which
-  // cannot end before the frame arrives, so the frame is refused. The count
-  // covers the 13 cycles to this node and two more.
+  // an APPLY frame on its way to this node may lock tiles that a pending
+  // apply waits for, so such an apply is held off in the core until every
+  // APPLY frame in the ring has passed this node, 13 cycles after its data
+  // byte entered: the frame is then refused, and its locks serve the pending
+  // apply. A frame in the ring as the apply becomes pending holds back the
+  // request itself, so that the core cannot see the request before the hold.
+  // The count covers the 13 cycles and a relock at tile 11 that lands up to
+  // three cycles after the frame passed it.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      hold_count_q <= '0;
-    end else if (entry_apply & pending_q & incomplete_q) begin
-      hold_count_q <= 4'd15;
-    end else if (hold_count_q != '0) begin
-      hold_count_q <= hold_count_q - 1'b1;
+      transit_count_q <= '0;
+    end else if (entry_apply) begin
+      transit_count_q <= 5'd17;
+    end else if (transit_count_q != '0) begin
+      transit_count_q <= transit_count_q - 1'b1;
     end
   end
+
+  assign in_transit = entry_apply | (transit_count_q > 5'd1);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       apply_hold <= 1'b0;
     end else begin
-      apply_hold <= (entry_apply & pending_q & incomplete_q) | (hold_count_q > 4'd1);
+      apply_hold <= pending_q & incomplete_q & in_transit;
     end
   end
 
@@ -323,7 +329,7 @@ module top_ring_node
         pending_q <= 1'b0;
         apply_request <= 1'b0;
         outcome_q <= apply_result;
-      end else if (pending_q & !apply_acknowledge_sync) begin
+      end else if (pending_q & !apply_acknowledge_sync & !(incomplete_q & in_transit)) begin
         apply_request <= 1'b1;
       end
       if (write_apply & !pending_q) begin
