@@ -1278,6 +1278,266 @@ module santolina_conv_tb;
     if (window_rounds == 0) fail("no second APPLY reached tile 0 in the cycle of its unlock or the next");
   endtask
 
+  // apply frames that meet an ending apply with take
+
+  // a new zero point for one channel of each tile, so that a tile that
+  // misses a take shows in the outputs, in one ring write per tile
+  function automatic void move_zero_points(layer_setting layer, int tiles);
+    for (int t = 0; t < tiles; t++) begin
+      int channel;
+      int zero;
+      channel = TILE_CHANNELS * t + $urandom_range(TILE_CHANNELS - 1);
+      do zero = random_signed(-40, 40); while (zero == layer.channel[channel].zero);
+      layer.channel[channel].zero = zero;
+    end
+  endfunction
+
+  function automatic layer_setting every_tile_layer(int depth);
+    layer_setting layer;
+    layer = current_layer.copy();
+    layer.depth = depth;
+    move_zero_points(layer, TILES);
+    return layer;
+  endfunction
+
+  task automatic write_apply_block(int block);
+    ring_frame_t frames[$];
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY_LO, block & 8'hff));
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY_HI, (block >> 8) & 8'hff));
+    ring_writes(frames);
+  endtask
+
+  // APPLY_STATUS first, then the STATUS of tiles 0 to 11
+  task automatic read_apply_state(output int values[$]);
+    ring_frame_t frames[$];
+    frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_APPLY_STATUS, 0));
+    for (int t = 0; t < TILES; t++) frames.push_back(ring_frame(1, t, TILE_REG_STATUS, 0));
+    ring_reads(frames, values);
+  endtask
+
+  // a pending command with tile 0 unlocked is the third case
+  function automatic bit third_case(int values[$]);
+    return values[0] >= 0 && values[0][0] && values[1] == 8'h00;
+  endfunction
+
+  // the tiles that the frame passed while they were still locked read 0, the rest 1
+  function automatic int unlocked_tiles(string what, int values[$], int status);
+    int missed;
+    missed = 0;
+    expect_value({what, ": APPLY_STATUS with tiles left unlocked"}, values[0], status);
+    while (missed < TILES && values[missed + 1] == 8'h00) missed++;
+    for (int t = missed; t < TILES; t++)
+      expect_value($sformatf("%s: tile %0d STATUS behind %0d unlocked tiles", what, t, missed), values[t + 1], 8'h01);
+    return missed;
+  endfunction
+
+  // bit 0 must fall within the given number of reads, with the outcome and
+  // refused bit expected, and every tile then unlocks
+  task automatic await_outcome(int expected, int reads, string what);
+    int value;
+    int tries;
+    int values[$];
+    tries = 0;
+    do begin
+      ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, value);
+      tries++;
+    end while (value >= 0 && value[0] && tries < reads);
+    if (value >= 0 && expected[4] && !value[4])
+      fail($sformatf("%s: APPLY frame not refused, APPLY_STATUS %02h", what, value));
+    if (value < 0 || value[0]) begin
+      string text;
+      fail($sformatf("%s: apply still pending after %0d reads, APPLY_STATUS %02h", what, tries, value));
+      read_apply_state(values);
+      text = "";
+      for (int t = 0; t < TILES; t++) text = {text, $sformatf(" %02h", values[t + 1])};
+      note($sformatf("%s: STATUS of tiles 0 to 11:%s", what, text));
+      return;
+    end
+    if (value != expected)
+      fail($sformatf("%s: APPLY_STATUS %02h as bit 0 fell, expected %02h", what, value, expected));
+
+    // tiles unlock in the ring cycle in which bit 0 falls or in the next
+    read_apply_state(values);
+    for (int t = 0; t < TILES; t++)
+      expect_value($sformatf("%s: tile %0d STATUS after the apply ended", what, t), values[t + 1], 8'h00);
+  endtask
+
+  // new staged values in one channel of each unlocked tile, which the command copies at its take
+  task automatic stage_unlocked_tiles(int missed);
+    layer_setting layer;
+    layer = staged_layer.copy();
+    move_zero_points(layer, missed);
+    stage_layer(layer);
+  endtask
+
+  localparam int SECOND_REFUSED = 0;
+  localparam int SECOND_NEW = 1;
+  localparam int SECOND_THIRD_CASE = 2;
+
+  // checks what became of frame B, which met a command for a block that had
+  // not started. With take that block is still to come and B's own command
+  // is taken, else it has started and B's command is late.
+  task automatic second_frame_outcome(input int values[$], input bit take, input string what, output int outcome);
+    int missed;
+    if (third_case(values)) begin
+      outcome = SECOND_THIRD_CASE;
+      missed = unlocked_tiles(what, values, 8'h03);
+      note($sformatf("%s: third case, %0d tiles left unlocked", what, missed));
+      stage_unlocked_tiles(missed);
+      if (take) current_layer = staged_layer.copy();
+
+      // one more APPLY locks them and is refused, and only then does the command end
+      ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
+      await_outcome(take ? 8'h12 : 8'h14, 40, {what, ", one more APPLY"});
+    end else if (values[0] >= 0 && values[0][4]) begin
+      outcome = SECOND_REFUSED;
+      note($sformatf("%s: refused", what));
+      await_outcome(8'h12, 40, what);
+    end else begin
+      outcome = SECOND_NEW;
+      if (values[0] >= 0 && values[0][0])
+        for (int t = 0; t < TILES; t++)
+          expect_value($sformatf("%s: tile %0d STATUS while the new command is pending", what, t), values[t + 1],
+                       8'h01);
+      note($sformatf("%s: new command with every tile locked", what));
+      await_outcome(take ? 8'h02 : 8'h04, 40, what);
+    end
+    ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
+  endtask
+
+  // frames A and B for block next, B "spacing" ring cycles after A, with the
+  // engine idle and block next not yet sent
+  task automatic apply_pair(layer_setting layer, int spacing, output int values[$]);
+    ring_frame_t frames[$];
+    int gaps[$];
+    int replies[$];
+    stage_layer(layer);
+    write_apply_block(blocks.size());
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+    gaps.push_back(spacing - 3);
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+    gaps.push_back(1);
+    ring_sequence(frames, gaps, replies);
+    read_apply_state(values);
+  endtask
+
+  int taken_rounds[3];
+
+  task automatic apply_taken_round(int spacing);
+    layer_setting layer;
+    int values[$];
+    int outcome;
+    string what;
+    what = $sformatf("APPLY %0d ring cycles behind an APPLY taken at once", spacing);
+    layer = every_tile_layer(current_layer.depth == 8 ? 16 : 8);
+    apply_pair(layer, spacing, values);
+    current_layer = layer.copy();
+
+    second_frame_outcome(values, 1, what, outcome);
+    taken_rounds[outcome]++;
+    void'(add_blocks(2));
+    wait_drained(what, 8000);
+  endtask
+
+  // a core reset while a command waits for tiles that its frame passed locked
+  task automatic apply_reset_round(int spacing);
+    layer_setting layer;
+    int values[$];
+    int missed;
+    bit act_seen;
+    bit wgt_seen;
+    longint deadline;
+    string what;
+    what = $sformatf("core reset with APPLY %0d ring cycles behind an APPLY taken at once", spacing);
+    layer = every_tile_layer(current_layer.depth == 8 ? 16 : 8);
+    apply_pair(layer, spacing, values);
+    current_layer = layer.copy();
+    if (!third_case(values)) begin
+      fail($sformatf("%s: APPLY_STATUS %02h and tile 0 STATUS %02h, no tile left unlocked", what, values[0],
+                     values[1]));
+      return;
+    end
+    missed = unlocked_tiles(what, values, 8'h03);
+    note($sformatf("%s: %0d tiles left unlocked", what, missed));
+
+    // core reset of six cycles
+    core_reset_start();
+    while (core_reset_edges < 6) @(posedge clk);
+    #(clk_high * 0.5);
+    rst_n = 1'b1;
+    await_outcome(8'h08, 40, what);
+
+    // apply for block 0, with new values in every tile
+    current_layer = every_tile_layer(8);
+    stage_layer(current_layer);
+    issue_apply(0);
+    await_outcome(8'h02, 40, {what, ", apply for block 0"});
+    act_seen = 0;
+    wgt_seen = 0;
+    deadline = clk_edge + 2000;
+    while (!(act_seen && wgt_seen) && clk_edge < deadline) begin
+      @(posedge clk);
+      act_seen |= act_ready === 1'b1;
+      wgt_seen |= wgt_ready === 1'b1;
+    end
+    if (!act_seen || !wgt_seen)
+      fail($sformatf("%s: act_ready %0s and wgt_ready %0s within 2000 cycles of the apply for block 0", what,
+                     act_seen ? "rose" : "stayed low", wgt_seen ? "rose" : "stayed low"));
+    void'(add_blocks(3));
+    wait_drained(what, 8000);
+  endtask
+
+  int late_rounds[3];
+
+  // frame A names block next while the source sends block next - 3. Frame B
+  // is sent "offset" cycles from the edge that took the source's last beat
+  // of block next - 1, and the take of block next follows that edge by about
+  // the verdict time.
+  task automatic apply_late_round(int offset);
+    layer_setting layer;
+    int values[$];
+    int next;
+    int outcome;
+    int beats;
+    longint deadline;
+    string what;
+    what = $sformatf("APPLY %0d cycles from the last beat before a take", offset);
+    layer = every_tile_layer(current_layer.depth);
+    stage_layer(layer);
+
+    while (blocks.size() < act_block + 10) void'(add_blocks(1));
+    next = blocks.size();
+    write_apply_block(next);
+    current_layer = layer.copy();
+    void'(add_blocks(6));
+
+    deadline = clk_edge + 20000;
+    while (act_block < next - 3 && clk_edge < deadline) @(posedge clk);
+    if (act_block != next - 3) begin
+      fail($sformatf("%s: the source was at block %0d, not %0d, as frame A was due", what, act_block, next - 3));
+      return;
+    end
+    ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
+
+    // frame B
+    beats = blocks[next - 1].record.activation_beats();
+    if (act_block > next - 1 || (act_block == next - 1 && act_beat >= beats + offset)) begin
+      fail($sformatf("%s: the source was at block %0d beat %0d when frame A came back", what, act_block, act_beat));
+      return;
+    end
+    if (offset < 0) begin
+      while (act_block < next - 1 || (act_block == next - 1 && act_beat < beats + offset)) @(posedge clk);
+    end else begin
+      while (act_block < next) @(posedge clk);
+      while (clk_edge < blocks[next - 1].last_activation_edge + offset) @(posedge clk);
+    end
+    ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
+    read_apply_state(values);
+
+    second_frame_outcome(values, 0, what, outcome);
+    late_rounds[outcome]++;
+  endtask
+
   function automatic longint block_interval(int first, int last);
     longint worst;
     worst = 0;
@@ -1864,6 +2124,36 @@ module santolina_conv_tb;
     expect_counters("resets", 0, 0, 0);
   endtask
 
+  task automatic test_apply_taken();
+    out_mode = OUT_ALWAYS;
+    start_run(random_layer(8, 0));
+    void'(add_blocks(2));
+    wait_drained("before the applies");
+    for (int spacing = 3; spacing <= 18 && errors == 0; spacing++) apply_taken_round(spacing);
+    note($sformatf("APPLY behind a taken apply: %0d rounds refused, %0d new commands, %0d third cases",
+                   taken_rounds[SECOND_REFUSED], taken_rounds[SECOND_NEW], taken_rounds[SECOND_THIRD_CASE]));
+    if (taken_rounds[SECOND_THIRD_CASE] == 0) fail("no spacing left a tile unlocked behind the taken apply");
+  endtask
+
+  task automatic test_apply_late();
+    out_mode = OUT_ALWAYS;
+    start_run(random_layer(32, 0));
+    void'(add_blocks(4));
+    for (int offset = -48; offset <= 104 && errors == 0; offset += 8) apply_late_round(offset);
+    wait_drained("after the late applies");
+    note($sformatf("APPLY behind a take in running streams: %0d rounds refused, %0d new commands, %0d third cases",
+                   late_rounds[SECOND_REFUSED], late_rounds[SECOND_NEW], late_rounds[SECOND_THIRD_CASE]));
+    if (late_rounds[SECOND_THIRD_CASE] == 0) fail("no timing left a tile unlocked behind the take");
+  endtask
+
+  task automatic test_apply_reset();
+    out_mode = OUT_ALWAYS;
+    start_run(random_layer(8, 0));
+    void'(add_blocks(2));
+    wait_drained("before the apply");
+    apply_reset_round(9);
+  endtask
+
   // a value in every staged register that differs from its neighbours' in the
   // same tile, so that a decode that reads one register for another shows
   task automatic staged_pattern_check();
@@ -2020,6 +2310,7 @@ module santolina_conv_tb;
     wait (run_started);
     if (test_name == "counters") begin
       test_counters();
+      test_apply_late();
       run_ended = 1;
     end
   end
@@ -2028,6 +2319,8 @@ module santolina_conv_tb;
     wait (run_started);
     if (test_name == "resets") begin
       test_resets();
+      test_apply_taken();
+      test_apply_reset();
       run_ended = 1;
     end
   end
