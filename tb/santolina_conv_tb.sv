@@ -1538,6 +1538,87 @@ module santolina_conv_tb;
     late_rounds[outcome]++;
   endtask
 
+  // frame A3 behind frames A and X of an apply pair
+  localparam int THIRD_WAITED = 3;
+
+  int third_rounds[4];
+  int in_flight_rounds = 0;
+
+  // A3 enters "follow" ring cycles after X. From follow 6 on, a write of tile
+  // 0's staged zero point with the value it holds goes between X and A3. Tile
+  // 0 takes it only if it dropped X and unlocked within three cycles, so a
+  // clear STATUS bit 1 shows that X's command waits for tile 0.
+  task automatic apply_third_round(int spacing, int follow);
+    layer_setting layer;
+    ring_frame_t frames[$];
+    int gaps[$];
+    int replies[$];
+    int values[$];
+    int status;
+    int missed;
+    int outcome;
+    bit marked;
+    bit waited;
+    string what;
+    what = $sformatf("APPLY %0d ring cycles behind an APPLY %0d cycles behind an APPLY taken at once", follow,
+                     spacing);
+    layer = every_tile_layer(current_layer.depth == 8 ? 16 : 8);
+    stage_layer(layer);
+    write_apply_block(blocks.size());
+    ring_write(0, TILE_REG_STATUS, 0);
+    current_layer = layer.copy();
+
+    // frames A, X, the marking write and A3
+    marked = follow >= 6;
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+    gaps.push_back(spacing - 3);
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+    gaps.push_back(marked ? 0 : follow - 3);
+    if (marked) begin
+      frames.push_back(ring_frame(0, 0, TILE_REG_ZERO, layer.channel[0].zero & 8'hff));
+      gaps.push_back(follow - 6);
+    end
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+    gaps.push_back(1);
+    ring_sequence(frames, gaps, replies);
+
+    ring_read(0, TILE_REG_STATUS, status);
+    waited = marked && status >= 0 && !status[1];
+    ring_write(0, TILE_REG_STATUS, 0);
+    read_apply_state(values);
+
+    if (waited) begin
+      // A3 locks tile 0 on its way, so it must be refused and the command then ends
+      outcome = THIRD_WAITED;
+      if (follow <= 13) in_flight_rounds++;
+      if (values[0] >= 0 && !values[0][4]) begin
+        missed = 0;
+        while (missed < TILES && values[missed + 1] == 8'h00) missed++;
+        fail($sformatf("%s: X waited for tile 0, yet A3 was not refused (APPLY_STATUS %02h, %0d tiles unlocked)",
+                       what, values[0], missed));
+      end else begin
+        note($sformatf("%s: X waited for tile 0, A3 refused", what));
+      end
+      await_outcome(8'h12, 20, what);
+      ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
+    end else if (third_case(values) && values[0][4]) begin
+      // A3 also passed tile 0 still locked, so one more APPLY locks it
+      outcome = SECOND_THIRD_CASE;
+      missed = unlocked_tiles(what, values, 8'h13);
+      note($sformatf("%s: X waits for %0d tiles, A3 refused", what, missed));
+      stage_unlocked_tiles(missed);
+      current_layer = staged_layer.copy();
+      ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
+      await_outcome(8'h12, 40, {what, ", one more APPLY"});
+      ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
+    end else begin
+      second_frame_outcome(values, 1, what, outcome);
+    end
+    third_rounds[outcome]++;
+    void'(add_blocks(2));
+    wait_drained(what, 8000);
+  endtask
+
   function automatic longint block_interval(int first, int last);
     longint worst;
     worst = 0;
@@ -2154,6 +2235,29 @@ module santolina_conv_tb;
     apply_reset_round(9);
   endtask
 
+  task automatic test_apply_third();
+    int spacing;
+    int counted;
+
+    // the largest A-to-X spacing that leaves tiles unlocked leaves the fewest
+    spacing = 0;
+    for (int s = 17; s >= 12 && spacing == 0 && errors == 0; s--) begin
+      counted = taken_rounds[SECOND_THIRD_CASE];
+      apply_taken_round(s);
+      if (taken_rounds[SECOND_THIRD_CASE] != counted) spacing = s;
+    end
+    if (spacing == 0) begin
+      fail("no A-to-X spacing from 17 down to 12 left a tile unlocked");
+      return;
+    end
+
+    for (int follow = 3; follow <= 16 && errors == 0; follow++) apply_third_round(spacing, follow);
+    note($sformatf("A3 behind X: %0d waited for tile 0, %0d with A3 in the ring, %0d refused, %0d new, %0d third cases",
+                   third_rounds[THIRD_WAITED], in_flight_rounds, third_rounds[SECOND_REFUSED],
+                   third_rounds[SECOND_NEW], third_rounds[SECOND_THIRD_CASE]));
+    if (in_flight_rounds == 0) fail("no round had X's command wait for tile 0 with A3 in the ring");
+  endtask
+
   // a value in every staged register that differs from its neighbours' in the
   // same tile, so that a decode that reads one register for another shows
   task automatic staged_pattern_check();
@@ -2285,6 +2389,7 @@ module santolina_conv_tb;
     wait (run_started);
     if (test_name == "reject_busy") begin
       test_reject_busy();
+      test_apply_third();
       run_ended = 1;
     end
   end
