@@ -165,7 +165,7 @@ index 635f695..bfb1efa 100644
  
    assign acc_go = !restart & !apply_go & (phase_q == ACCUMULATE) & act_head_valid
 diff --git a/rtl/top/top_ring_node.sv b/rtl/top/top_ring_node.sv
-index 708eba4..dacdf56 100644
+index 708eba4..f7d43c3 100644
 --- a/rtl/top/top_ring_node.sv
 +++ b/rtl/top/top_ring_node.sv
 @@ -25,6 +25,7 @@ module top_ring_node
@@ -176,7 +176,7 @@ index 708eba4..dacdf56 100644
    output logic [BLOCK_W-1:0] apply_block,
    output logic [SET_W-1:0]   apply_depth,
    input  logic               apply_acknowledge,
-@@ -36,6 +37,12 @@ module top_ring_node
+@@ -36,6 +37,13 @@ module top_ring_node
    input  logic               inject_acknowledge
  );
  
@@ -184,12 +184,13 @@ index 708eba4..dacdf56 100644
 +  logic               entry_command;
 +  logic               entry_apply_q;
 +  logic               entry_apply;
-+  logic [3:0]         hold_count_q;
++  logic [4:0]         transit_count_q;
++  logic               in_transit;
 +  logic               incomplete_q;
    logic [1:0]         position_q;
    logic               is_command;
    logic               is_data;
-@@ -43,6 +50,8 @@ module top_ring_node
+@@ -43,6 +51,8 @@ module top_ring_node
    logic               hit;
    logic               frame_hit_q;
    logic               frame_read_q;
@@ -198,7 +199,7 @@ index 708eba4..dacdf56 100644
    logic [RING_W-1:0]  frame_address_q;
    logic               write;
    logic               write_apply;
-@@ -82,6 +91,53 @@ module top_ring_node
+@@ -82,6 +92,58 @@ module top_ring_node
      entry_data <= ring_in_data;
    end
  
@@ -226,33 +227,38 @@ index 708eba4..dacdf56 100644
 +
 +  assign entry_apply = ring_in_valid & (entry_position_q == 2'd2) & entry_apply_q;
 +
-+  // an APPLY frame that enters while the pending apply waits for tiles that
-+  // its own frame passed locked holds the core off that apply until the
-+  // frame has passed this node. Its locks then serve the pending apply, which
-+  // cannot end before the frame arrives, so the frame is refused. The count
-+  // covers the 13 cycles to this node and two more.
++  // an APPLY frame on its way to this node may lock tiles that a pending
++  // apply waits for, so such an apply is held off in the core until every
++  // APPLY frame in the ring has passed this node, 13 cycles after its data
++  // byte entered: the frame is then refused, and its locks serve the pending
++  // apply. A frame in the ring as the apply becomes pending holds back the
++  // request itself, so that the core cannot see the request before the hold.
++  // The count covers the 13 cycles and a relock at tile 11 that lands up to
++  // three cycles after the frame passed it.
 +  always_ff @(posedge ring_clk) begin
 +    if (!ring_rst_n) begin
-+      hold_count_q <= '0;
-+    end else if (entry_apply & pending_q & incomplete_q) begin
-+      hold_count_q <= 4'd15;
-+    end else if (hold_count_q != '0) begin
-+      hold_count_q <= hold_count_q - 1'b1;
++      transit_count_q <= '0;
++    end else if (entry_apply) begin
++      transit_count_q <= 5'd17;
++    end else if (transit_count_q != '0) begin
++      transit_count_q <= transit_count_q - 1'b1;
 +    end
 +  end
++
++  assign in_transit = entry_apply | (transit_count_q > 5'd1);
 +
 +  always_ff @(posedge ring_clk) begin
 +    if (!ring_rst_n) begin
 +      apply_hold <= 1'b0;
 +    end else begin
-+      apply_hold <= (entry_apply & pending_q & incomplete_q) | (hold_count_q > 4'd1);
++      apply_hold <= pending_q & incomplete_q & in_transit;
 +    end
 +  end
 +
    // frame position of the byte arriving from the last tile
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
-@@ -125,6 +181,7 @@ module top_ring_node
+@@ -125,6 +187,7 @@ module top_ring_node
    always_ff @(posedge ring_clk) begin
      if (is_command) begin
        frame_read_q <= node_in_data[RING_CMD_READ];
@@ -260,7 +266,7 @@ index 708eba4..dacdf56 100644
      end
    end
  
-@@ -170,13 +227,21 @@ module top_ring_node
+@@ -170,13 +233,21 @@ module top_ring_node
      end
    end
  
@@ -284,7 +290,7 @@ index 708eba4..dacdf56 100644
      end
    end
  
-@@ -244,9 +309,12 @@ module top_ring_node
+@@ -244,9 +315,12 @@ module top_ring_node
    // the result is stable while the acknowledge is high
    assign apply_done = apply_request & apply_acknowledge_sync;
  
@@ -297,7 +303,13 @@ index 708eba4..dacdf56 100644
        apply_request <= 1'b0;
        outcome_q <= '0;
        refused_q <= 1'b0;
-@@ -260,6 +328,7 @@ module top_ring_node
+@@ -255,11 +329,12 @@ module top_ring_node
+         pending_q <= 1'b0;
+         apply_request <= 1'b0;
+         outcome_q <= apply_result;
+-      end else if (pending_q & !apply_acknowledge_sync) begin
++      end else if (pending_q & !apply_acknowledge_sync & !(incomplete_q & in_transit)) begin
+         apply_request <= 1'b1;
        end
        if (write_apply & !pending_q) begin
          pending_q <= 1'b1;
@@ -305,3 +317,440 @@ index 708eba4..dacdf56 100644
        end
        if (write & (frame_address_q == TOP_REG_APPLY_STATUS)) begin
          refused_q <= 1'b0;
+diff --git a/tb/santolina_conv_tb.sv b/tb/santolina_conv_tb.sv
+index 2d2ee12..74081d6 100644
+--- a/tb/santolina_conv_tb.sv
++++ b/tb/santolina_conv_tb.sv
+@@ -1278,6 +1278,347 @@ module santolina_conv_tb;
+     if (window_rounds == 0) fail("no second APPLY reached tile 0 in the cycle of its unlock or the next");
+   endtask
+ 
++  // apply frames that meet an ending apply with take
++
++  // a new zero point for one channel of each tile, so that a tile that
++  // misses a take shows in the outputs, in one ring write per tile
++  function automatic void move_zero_points(layer_setting layer, int tiles);
++    for (int t = 0; t < tiles; t++) begin
++      int channel;
++      int zero;
++      channel = TILE_CHANNELS * t + $urandom_range(TILE_CHANNELS - 1);
++      do zero = random_signed(-40, 40); while (zero == layer.channel[channel].zero);
++      layer.channel[channel].zero = zero;
++    end
++  endfunction
++
++  function automatic layer_setting every_tile_layer(int depth);
++    layer_setting layer;
++    layer = current_layer.copy();
++    layer.depth = depth;
++    move_zero_points(layer, TILES);
++    return layer;
++  endfunction
++
++  task automatic write_apply_block(int block);
++    ring_frame_t frames[$];
++    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY_LO, block & 8'hff));
++    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY_HI, (block >> 8) & 8'hff));
++    ring_writes(frames);
++  endtask
++
++  // APPLY_STATUS first, then the STATUS of tiles 0 to 11
++  task automatic read_apply_state(output int values[$]);
++    ring_frame_t frames[$];
++    frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_APPLY_STATUS, 0));
++    for (int t = 0; t < TILES; t++) frames.push_back(ring_frame(1, t, TILE_REG_STATUS, 0));
++    ring_reads(frames, values);
++  endtask
++
++  // a pending command with tile 0 unlocked is the third case
++  function automatic bit third_case(int values[$]);
++    return values[0] >= 0 && values[0][0] && values[1] == 8'h00;
++  endfunction
++
++  // the tiles that the frame passed while they were still locked read 0, the rest 1
++  function automatic int unlocked_tiles(string what, int values[$], int status);
++    int missed;
++    missed = 0;
++    expect_value({what, ": APPLY_STATUS with tiles left unlocked"}, values[0], status);
++    while (missed < TILES && values[missed + 1] == 8'h00) missed++;
++    for (int t = missed; t < TILES; t++)
++      expect_value($sformatf("%s: tile %0d STATUS behind %0d unlocked tiles", what, t, missed), values[t + 1], 8'h01);
++    return missed;
++  endfunction
++
++  // bit 0 must fall within the given number of reads, with the outcome and
++  // refused bit expected, and every tile then unlocks
++  task automatic await_outcome(int expected, int reads, string what);
++    int value;
++    int tries;
++    int values[$];
++    tries = 0;
++    do begin
++      ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, value);
++      tries++;
++    end while (value >= 0 && value[0] && tries < reads);
++    if (value >= 0 && expected[4] && !value[4])
++      fail($sformatf("%s: APPLY frame not refused, APPLY_STATUS %02h", what, value));
++    if (value < 0 || value[0]) begin
++      string text;
++      fail($sformatf("%s: apply still pending after %0d reads, APPLY_STATUS %02h", what, tries, value));
++      read_apply_state(values);
++      text = "";
++      for (int t = 0; t < TILES; t++) text = {text, $sformatf(" %02h", values[t + 1])};
++      note($sformatf("%s: STATUS of tiles 0 to 11:%s", what, text));
++      return;
++    end
++    if (value != expected)
++      fail($sformatf("%s: APPLY_STATUS %02h as bit 0 fell, expected %02h", what, value, expected));
++
++    // tiles unlock in the ring cycle in which bit 0 falls or in the next
++    read_apply_state(values);
++    for (int t = 0; t < TILES; t++)
++      expect_value($sformatf("%s: tile %0d STATUS after the apply ended", what, t), values[t + 1], 8'h00);
++  endtask
++
++  // new staged values in one channel of each unlocked tile, which the command copies at its take
++  task automatic stage_unlocked_tiles(int missed);
++    layer_setting layer;
++    layer = staged_layer.copy();
++    move_zero_points(layer, missed);
++    stage_layer(layer);
++  endtask
++
++  localparam int SECOND_REFUSED = 0;
++  localparam int SECOND_NEW = 1;
++  localparam int SECOND_THIRD_CASE = 2;
++
++  // checks what became of frame B, which met a command for a block that had
++  // not started. With take that block is still to come and B's own command
++  // is taken, else it has started and B's command is late.
++  task automatic second_frame_outcome(input int values[$], input bit take, input string what, output int outcome);
++    int missed;
++    if (third_case(values)) begin
++      outcome = SECOND_THIRD_CASE;
++      missed = unlocked_tiles(what, values, 8'h03);
++      note($sformatf("%s: third case, %0d tiles left unlocked", what, missed));
++      stage_unlocked_tiles(missed);
++      if (take) current_layer = staged_layer.copy();
++
++      // one more APPLY locks them and is refused, and only then does the command end
++      ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
++      await_outcome(take ? 8'h12 : 8'h14, 40, {what, ", one more APPLY"});
++    end else if (values[0] >= 0 && values[0][4]) begin
++      outcome = SECOND_REFUSED;
++      note($sformatf("%s: refused", what));
++      await_outcome(8'h12, 40, what);
++    end else begin
++      outcome = SECOND_NEW;
++      if (values[0] >= 0 && values[0][0])
++        for (int t = 0; t < TILES; t++)
++          expect_value($sformatf("%s: tile %0d STATUS while the new command is pending", what, t), values[t + 1],
++                       8'h01);
++      note($sformatf("%s: new command with every tile locked", what));
++      await_outcome(take ? 8'h02 : 8'h04, 40, what);
++    end
++    ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
++  endtask
++
++  // frames A and B for block next, B "spacing" ring cycles after A, with the
++  // engine idle and block next not yet sent
++  task automatic apply_pair(layer_setting layer, int spacing, output int values[$]);
++    ring_frame_t frames[$];
++    int gaps[$];
++    int replies[$];
++    stage_layer(layer);
++    write_apply_block(blocks.size());
++    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
++    gaps.push_back(spacing - 3);
++    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
++    gaps.push_back(1);
++    ring_sequence(frames, gaps, replies);
++    read_apply_state(values);
++  endtask
++
++  int taken_rounds[3];
++
++  task automatic apply_taken_round(int spacing);
++    layer_setting layer;
++    int values[$];
++    int outcome;
++    string what;
++    what = $sformatf("APPLY %0d ring cycles behind an APPLY taken at once", spacing);
++    layer = every_tile_layer(current_layer.depth == 8 ? 16 : 8);
++    apply_pair(layer, spacing, values);
++    current_layer = layer.copy();
++
++    second_frame_outcome(values, 1, what, outcome);
++    taken_rounds[outcome]++;
++    void'(add_blocks(2));
++    wait_drained(what, 8000);
++  endtask
++
++  // a core reset while a command waits for tiles that its frame passed locked
++  task automatic apply_reset_round(int spacing);
++    layer_setting layer;
++    int values[$];
++    int missed;
++    bit act_seen;
++    bit wgt_seen;
++    longint deadline;
++    string what;
++    what = $sformatf("core reset with APPLY %0d ring cycles behind an APPLY taken at once", spacing);
++    layer = every_tile_layer(current_layer.depth == 8 ? 16 : 8);
++    apply_pair(layer, spacing, values);
++    current_layer = layer.copy();
++    if (!third_case(values)) begin
++      fail($sformatf("%s: APPLY_STATUS %02h and tile 0 STATUS %02h, no tile left unlocked", what, values[0],
++                     values[1]));
++      return;
++    end
++    missed = unlocked_tiles(what, values, 8'h03);
++    note($sformatf("%s: %0d tiles left unlocked", what, missed));
++
++    // core reset of six cycles
++    core_reset_start();
++    while (core_reset_edges < 6) @(posedge clk);
++    #(clk_high * 0.5);
++    rst_n = 1'b1;
++    await_outcome(8'h08, 40, what);
++
++    // apply for block 0, with new values in every tile
++    current_layer = every_tile_layer(8);
++    stage_layer(current_layer);
++    issue_apply(0);
++    await_outcome(8'h02, 40, {what, ", apply for block 0"});
++    act_seen = 0;
++    wgt_seen = 0;
++    deadline = clk_edge + 2000;
++    while (!(act_seen && wgt_seen) && clk_edge < deadline) begin
++      @(posedge clk);
++      act_seen |= act_ready === 1'b1;
++      wgt_seen |= wgt_ready === 1'b1;
++    end
++    if (!act_seen || !wgt_seen)
++      fail($sformatf("%s: act_ready %0s and wgt_ready %0s within 2000 cycles of the apply for block 0", what,
++                     act_seen ? "rose" : "stayed low", wgt_seen ? "rose" : "stayed low"));
++    void'(add_blocks(3));
++    wait_drained(what, 8000);
++  endtask
++
++  int late_rounds[3];
++
++  // frame A names block next while the source sends block next - 3. Frame B
++  // is sent "offset" cycles from the edge that took the source's last beat
++  // of block next - 1, and the take of block next follows that edge by about
++  // the verdict time.
++  task automatic apply_late_round(int offset);
++    layer_setting layer;
++    int values[$];
++    int next;
++    int outcome;
++    int beats;
++    longint deadline;
++    string what;
++    what = $sformatf("APPLY %0d cycles from the last beat before a take", offset);
++    layer = every_tile_layer(current_layer.depth);
++    stage_layer(layer);
++
++    while (blocks.size() < act_block + 10) void'(add_blocks(1));
++    next = blocks.size();
++    write_apply_block(next);
++    current_layer = layer.copy();
++    void'(add_blocks(6));
++
++    deadline = clk_edge + 20000;
++    while (act_block < next - 3 && clk_edge < deadline) @(posedge clk);
++    if (act_block != next - 3) begin
++      fail($sformatf("%s: the source was at block %0d, not %0d, as frame A was due", what, act_block, next - 3));
++      return;
++    end
++    ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
++
++    // frame B
++    beats = blocks[next - 1].record.activation_beats();
++    if (act_block > next - 1 || (act_block == next - 1 && act_beat >= beats + offset)) begin
++      fail($sformatf("%s: the source was at block %0d beat %0d when frame A came back", what, act_block, act_beat));
++      return;
++    end
++    if (offset < 0) begin
++      while (act_block < next - 1 || (act_block == next - 1 && act_beat < beats + offset)) @(posedge clk);
++    end else begin
++      while (act_block < next) @(posedge clk);
++      while (clk_edge < blocks[next - 1].last_activation_edge + offset) @(posedge clk);
++    end
++    ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
++    read_apply_state(values);
++
++    second_frame_outcome(values, 0, what, outcome);
++    late_rounds[outcome]++;
++  endtask
++
++  // frame A3 behind frames A and X of an apply pair
++  localparam int THIRD_WAITED = 3;
++
++  int third_rounds[4];
++  int in_flight_rounds = 0;
++
++  // A3 enters "follow" ring cycles after X. From follow 6 on, a write of tile
++  // 0's staged zero point with the value it holds goes between X and A3. Tile
++  // 0 takes it only if it dropped X and unlocked within three cycles, so a
++  // clear STATUS bit 1 shows that X's command waits for tile 0.
++  task automatic apply_third_round(int spacing, int follow);
++    layer_setting layer;
++    ring_frame_t frames[$];
++    int gaps[$];
++    int replies[$];
++    int values[$];
++    int status;
++    int missed;
++    int outcome;
++    bit marked;
++    bit waited;
++    string what;
++    what = $sformatf("APPLY %0d ring cycles behind an APPLY %0d cycles behind an APPLY taken at once", follow,
++                     spacing);
++    layer = every_tile_layer(current_layer.depth == 8 ? 16 : 8);
++    stage_layer(layer);
++    write_apply_block(blocks.size());
++    ring_write(0, TILE_REG_STATUS, 0);
++    current_layer = layer.copy();
++
++    // frames A, X, the marking write and A3
++    marked = follow >= 6;
++    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
++    gaps.push_back(spacing - 3);
++    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
++    gaps.push_back(marked ? 0 : follow - 3);
++    if (marked) begin
++      frames.push_back(ring_frame(0, 0, TILE_REG_ZERO, layer.channel[0].zero & 8'hff));
++      gaps.push_back(follow - 6);
++    end
++    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
++    gaps.push_back(1);
++    ring_sequence(frames, gaps, replies);
++
++    ring_read(0, TILE_REG_STATUS, status);
++    waited = marked && status >= 0 && !status[1];
++    ring_write(0, TILE_REG_STATUS, 0);
++    read_apply_state(values);
++
++    if (waited) begin
++      // A3 locks tile 0 on its way, so it must be refused and the command then ends
++      outcome = THIRD_WAITED;
++      if (follow <= 13) in_flight_rounds++;
++      if (values[0] >= 0 && !values[0][4]) begin
++        missed = 0;
++        while (missed < TILES && values[missed + 1] == 8'h00) missed++;
++        fail($sformatf("%s: X waited for tile 0, yet A3 was not refused (APPLY_STATUS %02h, %0d tiles unlocked)",
++                       what, values[0], missed));
++      end else begin
++        note($sformatf("%s: X waited for tile 0, A3 refused", what));
++      end
++      await_outcome(8'h12, 20, what);
++      ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
++    end else if (third_case(values) && values[0][4]) begin
++      // A3 also passed tile 0 still locked, so one more APPLY locks it
++      outcome = SECOND_THIRD_CASE;
++      missed = unlocked_tiles(what, values, 8'h13);
++      note($sformatf("%s: X waits for %0d tiles, A3 refused", what, missed));
++      stage_unlocked_tiles(missed);
++      current_layer = staged_layer.copy();
++      ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
++      await_outcome(8'h12, 40, {what, ", one more APPLY"});
++      ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
++    end else begin
++      second_frame_outcome(values, 1, what, outcome);
++    end
++    third_rounds[outcome]++;
++    void'(add_blocks(2));
++    wait_drained(what, 8000);
++  endtask
++
+   function automatic longint block_interval(int first, int last);
+     longint worst;
+     worst = 0;
+@@ -1864,6 +2205,59 @@ module santolina_conv_tb;
+     expect_counters("resets", 0, 0, 0);
+   endtask
+ 
++  task automatic test_apply_taken();
++    out_mode = OUT_ALWAYS;
++    start_run(random_layer(8, 0));
++    void'(add_blocks(2));
++    wait_drained("before the applies");
++    for (int spacing = 3; spacing <= 18 && errors == 0; spacing++) apply_taken_round(spacing);
++    note($sformatf("APPLY behind a taken apply: %0d rounds refused, %0d new commands, %0d third cases",
++                   taken_rounds[SECOND_REFUSED], taken_rounds[SECOND_NEW], taken_rounds[SECOND_THIRD_CASE]));
++    if (taken_rounds[SECOND_THIRD_CASE] == 0) fail("no spacing left a tile unlocked behind the taken apply");
++  endtask
++
++  task automatic test_apply_late();
++    out_mode = OUT_ALWAYS;
++    start_run(random_layer(32, 0));
++    void'(add_blocks(4));
++    for (int offset = -48; offset <= 104 && errors == 0; offset += 8) apply_late_round(offset);
++    wait_drained("after the late applies");
++    note($sformatf("APPLY behind a take in running streams: %0d rounds refused, %0d new commands, %0d third cases",
++                   late_rounds[SECOND_REFUSED], late_rounds[SECOND_NEW], late_rounds[SECOND_THIRD_CASE]));
++    if (late_rounds[SECOND_THIRD_CASE] == 0) fail("no timing left a tile unlocked behind the take");
++  endtask
++
++  task automatic test_apply_reset();
++    out_mode = OUT_ALWAYS;
++    start_run(random_layer(8, 0));
++    void'(add_blocks(2));
++    wait_drained("before the apply");
++    apply_reset_round(9);
++  endtask
++
++  task automatic test_apply_third();
++    int spacing;
++    int counted;
++
++    // the largest A-to-X spacing that leaves tiles unlocked leaves the fewest
++    spacing = 0;
++    for (int s = 17; s >= 12 && spacing == 0 && errors == 0; s--) begin
++      counted = taken_rounds[SECOND_THIRD_CASE];
++      apply_taken_round(s);
++      if (taken_rounds[SECOND_THIRD_CASE] != counted) spacing = s;
++    end
++    if (spacing == 0) begin
++      fail("no A-to-X spacing from 17 down to 12 left a tile unlocked");
++      return;
++    end
++
++    for (int follow = 3; follow <= 16 && errors == 0; follow++) apply_third_round(spacing, follow);
++    note($sformatf("A3 behind X: %0d waited for tile 0, %0d with A3 in the ring, %0d refused, %0d new, %0d third cases",
++                   third_rounds[THIRD_WAITED], in_flight_rounds, third_rounds[SECOND_REFUSED],
++                   third_rounds[SECOND_NEW], third_rounds[SECOND_THIRD_CASE]));
++    if (in_flight_rounds == 0) fail("no round had X's command wait for tile 0 with A3 in the ring");
++  endtask
++
+   // a value in every staged register that differs from its neighbours' in the
+   // same tile, so that a decode that reads one register for another shows
+   task automatic staged_pattern_check();
+@@ -1995,6 +2389,7 @@ module santolina_conv_tb;
+     wait (run_started);
+     if (test_name == "reject_busy") begin
+       test_reject_busy();
++      test_apply_third();
+       run_ended = 1;
+     end
+   end
+@@ -2020,6 +2415,7 @@ module santolina_conv_tb;
+     wait (run_started);
+     if (test_name == "counters") begin
+       test_counters();
++      test_apply_late();
+       run_ended = 1;
+     end
+   end
+@@ -2028,6 +2424,8 @@ module santolina_conv_tb;
+     wait (run_started);
+     if (test_name == "resets") begin
+       test_resets();
++      test_apply_taken();
++      test_apply_reset();
+       run_ended = 1;
+     end
+   end
