@@ -243,15 +243,10 @@ r15-pictures:
 # deep clock leaves up to 15 ps early and the open round pads what they miss.
 # the 1.15 GHz tile repairs setup to 24 ps: without a margin its scan_in[5]
 # input path, padded for hold, ended at +12.4 ps against the goal of +17.7 ps.
-# the 1.06 GHz tile now places its clock gates at the centroid of their
-# registers too: with the default its tree spread the clock over 95.6 ps at
-# the slow corner, and hold repair padded 261 input ports (297 hold cells
-# against the limit of 147); at the centroid the spread is 86.5 ps and the
-# tile holds 90 hold cells, with +20.0 ps of setup and +9.3 ps of hold.
 R16_BUILD := $(BUILD)/release_1_6
 R16_1150_BUILD := $(BUILD)/release_1_6_1150
 r16_settings = $(r15_settings) TILE_SOURCES=. TOP_SOURCES=. ROUTED_EXTRACTION=open OPEN_ROUTED_REPAIR_TCL=$(abspath tools/open_routed_repair.tcl)
-r16_make = $(MAKE) --no-print-directory BUILD=$(R16_BUILD) GRADE=1.6 $(r16_settings) TILE_CTS_ROOT=centroid \
+r16_make = $(MAKE) --no-print-directory BUILD=$(R16_BUILD) GRADE=1.6 $(r16_settings) \
 	TILE_ESTIMATES_TCL=$(abspath tools/estimates.tcl) TILE_SETUP_SLACK_MARGIN=18 TOP_SETUP_SLACK_MARGIN=92 \
 	TOP_ROUTED_HOLD_MARGIN=12 TILE_OPEN_HOLD_MARGIN=9 TOP_OPEN_HOLD_MARGIN=10 \
 	HOLD_CELLS_MAX=147 HOLD_CELLS_TOP_MAX=3069 $(1)
