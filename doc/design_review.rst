@@ -126,8 +126,8 @@ The design was reviewed once more after both levels had passed sign-off, against
    * - D3
      - An ``APPLY`` frame sent without waiting for ``APPLY_STATUS`` bit 0 can reach a tile while the tile's previous lock handshake is ending. The interface told the host to avoid this and gave no outcome. Worked through the RTL, a frame that passes a tile in the two or three ring cycles after it unlocked locks it again once the handshake ends, but a frame that passes tiles still locked and reaches the top's node after the previous apply has ended leaves those tiles unlocked, and the new apply stays pending until another ``APPLY`` frame locks them.
      - medium
-     - The interface gives all three outcomes, how the host can tell the last from ``STATUS`` bit 0, and how it ends. The RTL is frozen, so the last case stays a property of the design.
-     - ``layer`` (eight blind second applies at 3 to 10 idle cycles, which cross the window of tile 0); the mutant "relock condition forced true" is caught by it
+     - The interface gives all three outcomes, how the host can tell the last from ``STATUS`` bit 0, and how it ends. While a command waits for tiles that its own frame passed still locked, every ``APPLY`` frame that enters the ring holds the command until the frame has passed the top's node. The frame that locks those tiles is therefore always refused, and the command ends only after that frame has passed every tile. A core reset cancels a pending command whatever the tiles' locks.
+     - ``layer`` (eight blind second applies at 3 to 10 idle cycles, which cross the window of tile 0), which catches the mutant "relock condition forced true"; ``apply_taken`` (the blind second ``APPLY`` swept over 4 to 14 ring cycles), ``apply_late`` (the locking frame of a late command) and ``apply_reset`` (a core reset with tiles left unlocked)
    * - D4
      - The requirements estimate about 350,000 placed cells, and the design places 288,193 with ``SLOTS`` at the top of its range and no function left out. Without a stated figure, the estimate reads as a miss.
      - low
@@ -189,3 +189,43 @@ Before the ECO script was written, the change of release 1.1 (injection into eac
      - A ``BUFx2`` on that scan link, placed by the script: 5.2 ps, the release 1.0 figure.
      - the tile's hold slack at sign-off, and its goal of at least +3.1 ps
 
+
+Review of the release 1.6 change
+--------------------------------
+
+The repair of the apply command in release 1.6 (how an ``APPLY`` frame that meets an ending apply is decided, and a core reset while an apply is pending) was reviewed against the requirements and its plan alone: the interface's Register ring, Parameters and Requests that meet, and the specification's Parameters and test hooks, with the RTL and the bench unread. Each fault was shown with a worked case in ring and core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - A1
+     - The hold was raised only by frames that entered while a waiting command was pending. A frame X dropped by tile 0 alone becomes such a command about 12 ring cycles after the previous apply ends, and a frame A3 that entered in those cycles locks tile 0, so the command ends while A3 travels. A3 then passes tiles 1 to 3 while they are locked for the command, arrives after it has ended, and becomes one more waiting command, although the documents said that the locking frame is always refused.
+     - medium
+     - The entry stage times every ``APPLY`` frame, a waiting command is held while any frame is in the ring, and it raises its request to the core only once none is.
+     - ``reject_busy`` (a blind third frame swept behind one that leaves tile 0 unlocked)
+   * - A2
+     - A refused frame that entered just before a waiting command was pending can relock tiles 10 and 11 up to three cycles after it passed them. A core reset then cancels the command at once, before those relocks, and the tiles stay locked with no apply pending.
+     - low
+     - The same timing covers it: the cancel waits while the frame is in the ring, and the count of 17 cycles covers a relock at tile 11 that lands three cycles after the frame passed it.
+     - none; the window is a few core cycles wide and the bench does not reach it
+   * - A3
+     - The core acknowledges an apply one core cycle after its operation and the tiles a few cycles later. A core reset in between can clear the tiles' acknowledges and the operation in flight while the ring has already seen the top's, so the apply ends with the core's outcome, bit 0 can fall while ``rst_n`` is low, and every tile stays locked with no apply pending until the next apply ends.
+     - medium, conditional
+     - None in release 1.6: the race is as old as the handshake, and it needs a reset within a few core cycles of an apply. The interface's Requests that meet states it.
+     - none; the bench does not reset the core within that window
+   * - A4
+     - If ``res_staged`` stayed high after a tile's acknowledge until its lock cleared, a command that becomes pending as the previous one ends could see the previous levels and take with no tile copying.
+     - none
+     - Not a fault of the design: ``res_staged`` falls one core cycle after the operation reaches the tile, before the top's own acknowledge rises. The specification now says so.
+     - none (text)
+   * - A5
+     - The specification said that a late command is answered at once, while it also said that a late command waits for every tile and for the hold.
+     - low
+     - Reworded: the command is found late at once and ends as the unlock rule states.
+     - none (text)

@@ -5,6 +5,8 @@ Santolina-CONV is delivered as one hardened partition, ``santolina_conv``: an L-
 
 Release 1.2 adds a 1.15 GHz speed grade (869.5 ps) of both levels, which takes release 1.1's place in the same floorplan: outline, pins, pin order and the abstract's pin shapes are release 1.1's, and the sign-off command's ``[frozen]`` check holds them at both levels. Only the layout inside each level, its timing views and its parasitics differ. Its hand-off folder is ``build/grade_1150/handoff/``, laid out like the one below, written by ``make grade-checks`` with its own manifest. Its constraints are the same files read with ``CLK_PERIOD_PS`` at 869.5; the hand-off SDC of the grade carries the resolved values, so a timer reads it without the variable. The tile's SDC gives the three clock-gate enables ``act_valid``, ``wgt_valid`` and ``wgt_wsel`` 60% of the period outside the tile in the grade (specification, Port budgets), against 70% for the other core ports. The grade's figures come from ``release-1.2`` (run record Closure of the 1.15 GHz grade).
 
+Release 1.6 changes the RTL of the register ring's apply command at both levels, so that a blind ``APPLY`` frame that meets an ending apply and a core reset while an apply is pending end as the interface document states (Parameters, and Requests that meet). Ports, frames, registers and the hand-off constraints are release 1.5's, and bit 5 of a frame to the top's node comes back 0. Outline, pins, pin order and abstract pin shapes are release 1.1's, held at both levels by ``[frozen]``. Both levels are laid out again, with the routed wires of the flow's last repair, final report and views extracted as sign-off extracts them, so placement, clock trees and chain order are new and test patterns must be generated again from the release's netlists. Chain numbers, clocks and ports are unchanged, and the top holds the few registers of the change. The hand-off folders are ``build/release_1_6/handoff/`` and ``build/release_1_6_1150/handoff/``, written by ``make r16-checks``.
+
 Release 1.5 lays out both grades again with the flow's port timing matched to sign-off (specification, Port timing by corner). The change is inside the flow: the hand-off constraints, outline, pins, pin order, abstract pin shapes, RTL, register map and the tile's input hold budget are release 1.4's, and the chains keep their numbers, clocks, ports and lengths. The tiles keep release 1.4's placement, clock trees and chain order; the tops were placed again and their chains follow the new placement, so the top's test patterns must be generated again from the release's netlists. The hand-off folders are ``build/release_1_5/handoff/`` and ``build/release_1_5_1150/handoff/``, written by ``make r15-checks``. At 1.15 GHz the partition's hold at its weight ports now reads +14.6 ps at sign-off and more.
 
 Release 1.4 lays out both grades again with the flow's hold and electrical repair matched to sign-off (specification, Hold recovery). Outline, pins, pin order, abstract pin shapes, RTL, register map, the tile's input hold budget and the hand-off constraints are release 1.3's, and the chains keep their numbers, clocks, ports and lengths. Their order is new at both levels, so test patterns must be generated again from the release's netlists. The hand-off folders are ``build/release_1_4/handoff/`` and ``build/release_1_4_1150/handoff/``, written by ``make r14-checks``. At 1.15 GHz the partition's hold at its weight ports reads +7.1 ps at sign-off, within the limit but short of the release's goal of +9.8 ps (README, Closed and open).

@@ -27,7 +27,7 @@ Clocks and resets
 
 Every port is sampled and driven on the rising edge of its clock. ``ring_clk`` may stop and start again at any time; events and applies wait for it. The ring ports belong to ``ring_clk``, every other port to ``clk``. Each reset may be asserted alone, at any time, and must stay low for at least four edges of its own clock once that clock runs.
 
-While a reset is low, and until the logic behind a port has been reset, the port's control outputs are low: ``act_ready``, ``wgt_ready``, ``out_valid``, ``replay_valid`` and ``fault`` for the core reset, ``ring_out_valid`` for the ring reset. They go low as the reset is asserted, whether or not the clock runs. No input transfer is taken in that time. The first transfer can be taken at the first edge after the ready output is seen high; the engine raises ``act_ready`` and ``wgt_ready`` after a core reset only once an apply for block 0 has been taken (see Parameters).
+While a reset is low, and until the logic behind a port has been reset, the port's control outputs are low: ``act_ready``, ``wgt_ready``, ``out_valid``, ``replay_valid`` and ``fault`` for the core reset, ``ring_out_valid`` for the ring reset. They go low as the reset is asserted, whether or not the clock runs. No input transfer is taken in that time. The first transfer can be taken at the first edge at which the ready output is high. The engine raises ``act_ready`` and ``wgt_ready`` after a core reset only once an apply for block 0 has been taken (see Parameters).
 
 Streams
 -------
@@ -90,7 +90,7 @@ A block of depth K sends K/8 weight sets. For each set it sends S activation bea
 Weight stream
 ~~~~~~~~~~~~~
 
-Each weight set is thirteen beats: one for each tile (``wgt_tile`` 0 to 11) and the checksum beat (12), in any order. Sets follow one another in the order in which the activation stream uses them, across block boundaries. A set is complete when all thirteen indices have arrived. A second beat with an index already received in the same set replaces the first. A beat with ``wgt_tile`` 13 to 15 is taken and discarded. The engine holds ``wgt_ready`` low while both of its set buffers are in use, so a source can run ahead of the activations by at most one set.
+Each weight set is thirteen beats: one for each tile (``wgt_tile`` 0 to 11) and the checksum beat (12), in any order. Sets follow one another in the order in which the activation stream uses them, across block boundaries. A set is complete when all thirteen indices have arrived. A second beat with an index already received in the same set replaces the first. A beat with ``wgt_tile`` 13 to 15 is taken and discarded. The engine holds ``wgt_ready`` low while both of its set buffers are in use, so a source can run ahead of the activations by at most one set and the two beats of the weight input buffer.
 
 Column sum k of a set is the sum over all 48 channels of the weights of input k. The engine does not compute it: a wrong column sum fails the block's check.
 
@@ -104,9 +104,9 @@ Replay and fault
 
 Blocks are numbered from 0 after a core reset, modulo 2^16. When block n is rejected, the engine drops block n and all later work, holds ``act_ready`` and ``wgt_ready`` low, and raises ``replay_valid`` with ``replay_block`` = n until ``replay_ready`` is seen high. The sources then send block n again from its first activation beat and the first weight set of block n.
 
-From the edge at which ``replay_valid`` is first seen high until the replay handshake, each source may withdraw or change a beat that it offers. This is the one exception to the valid rule. From the handshake edge on, a source offers only beats of block n or later. A beat that the source kept offering unchanged from before the reject is therefore never taken as block n's first beat, because the source must replace it by the time of the handshake, and the engine takes no beat before that edge.
+From the edge at which ``replay_valid`` is first seen high until the replay handshake, each source may withdraw or change a beat that it offers. This is the one exception to the valid rule. A source may still offer the held beat at the handshake edge, and offers only beats of block n or later from the next edge on. A beat that the source kept offering unchanged from before the reject is therefore never taken as block n's first beat, because the source replaces it by the edge after the handshake, and the engine takes no beat before the second edge after the handshake.
 
-``act_ready`` and ``wgt_ready`` rise again only after the handshake and after the engine has emptied every pipeline of the dropped work, which takes at most 32 cycles from the reject.
+``act_ready`` and ``wgt_ready`` stay low while the engine empties every pipeline of the dropped work. They are high again at the later of the second edge after the handshake and the 33rd edge after ``replay_valid`` is first high.
 
 If block n is rejected again in the attempt that follows its replay request, the engine raises ``fault``, drops the block, sends no replay request and takes no further activation or weight beat until a core reset. Committed blocks that have not left yet still leave. ``fault`` stays high until a core reset.
 
@@ -139,7 +139,7 @@ Register ring
 
 The ring has no back-pressure. Bytes pass the ring's entry stage in the top, tiles 0 to 11 and the top's node, one ``ring_clk`` cycle each, and leave 14 cycles after they entered.
 
-A frame is three bytes on consecutive cycles with ``ring_in_valid`` high: command, address, data. Frames may follow one another without a gap. A cycle with ``ring_in_valid`` low ends a frame, and a frame cut short is passed on and ignored by every node.
+A frame is three bytes on consecutive cycles with ``ring_in_valid`` high: command, address, data. Frames may follow one another without a gap. A cycle with ``ring_in_valid`` low ends a frame, and a frame cut short is passed on and carries out nothing, though a tile node has already set the done bit of its command byte.
 
 .. list-table:: Command byte
    :header-rows: 1
@@ -155,7 +155,7 @@ A frame is three bytes on consecutive cycles with ``ring_in_valid`` high: comman
      - set by the node that carried out the frame; send 0
    * - 5 to 4
      -
-     - send 0, returned unchanged
+     - send 0; a frame comes back with them as sent, except that bit 5 of a frame to the top's node always comes back 0 (the ring uses it on the way)
    * - 3 to 0
      - node
      - 0 to 11: tile; 12: top; 13 to 15: no node
@@ -197,7 +197,7 @@ The top's node lies at the end of the ring, after tile 11, so every frame that w
      - the same, bits 15 to 8
    * - 0x04
      - ``APPLY``
-     - write
+     - write; a read returns 0 with done set
      -
      - a write of any value issues the apply command
    * - 0x05
@@ -224,12 +224,12 @@ The top's node lies at the end of the ring, after tile 11, so every frame that w
      - ``INJ_SLOT``
      - read, write
      - 0x00
-     - slot whose slot sum is flipped
+     - slot whose slot sum is flipped, bits 7 to 0
    * - 0x0d
      - ``INJ_BIT``
      - read, write
      - 0x00
-     - bit of the slot sum that is flipped, 0 to 35
+     - bit of the slot sum that is flipped, 0 to 35, bits 7 to 0
    * - 0x0e
      - ``INJ_ARM``
      - read, write
@@ -285,7 +285,7 @@ Channel c of tile t (0 to 3) is output channel 4t + c. Its registers lie at 8c p
      - ``INJ_ENTRY``
      - read, write
      - 0x00
-     - output entry whose drain is changed, 0 to 4S - 1
+     - output entry whose drain is changed, 0 to 4S - 1, bits 6 to 0
    * - 0x21
      - ``INJ_BIT``
      - read, write
@@ -305,14 +305,14 @@ Channel c of tile t (0 to 3) is output channel 4t + c. Its registers lie at 8c p
      - ``STATUS``
      - read, write
      - 0x00
-     - bit 0 locked; bit 1 write dropped (sticky); a write clears bit 1
+     - bit 0 locked; bit 1 a staged write dropped while locked (sticky); a write clears bit 1
    * - 0x27
      - ``ID``
      - read
      - 0x5c
      - identification
 
-Counters (``CSUM_ERRORS``, ``REPLAYS``, ``FAULTS``, ``RES_ERRORS``) are 8 bits, stop at 255, and are cleared by a write of any value. Each event is counted exactly once, however close events come, except that an event still on its way across the clock domains when either reset is asserted may be lost. A reset of one domain alone never adds a count.
+Counters (``CSUM_ERRORS``, ``REPLAYS``, ``FAULTS``, ``RES_ERRORS``) are 8 bits, stop at 255, and are cleared by a write of any value. Each event is counted exactly once, however close events come, except that an event still on its way across the clock domains when either reset is asserted may be lost. A reset of one domain alone never adds a count. An event raised while ``ring_rst_n`` is low, or before the ring takes frames again, may be lost. An event that the core raises after ``rst_n`` falls, before the reset reaches its logic, may still be counted although its output never shows.
 
 Parameters
 ~~~~~~~~~~
@@ -323,15 +323,17 @@ As the ``APPLY`` frame passes each tile, the tile locks its staged registers. A 
 
 - taken: the engine holds back block B's first activation beat until block B - 1 has committed, then every tile copies its staged registers into its active ones at once, and the top switches K. Block B and every later block, and any replay of them, use the new values.
 - late: block B had already started when the command reached the core side, or B lies 32,768 or more blocks ahead. Nothing changes.
-- cancelled: the core was in reset, or came out of reset with the command pending. Nothing changes.
+- cancelled: the core was in reset, or came out of reset with the command pending. A core reset cancels the command whatever the tiles' locks, and nothing changes. The outcome is set once the core has left reset; while ``rst_n`` is low bit 0 stays high.
 
-In every case the tiles unlock. Bit 0 falls once the outcome is set. An apply therefore never lands between a block and its replay.
+In every case the tiles unlock, with one exception after a core reset (Requests that meet). Bit 0 falls once the outcome is set. An apply therefore never lands between a block and its replay.
 
 Every tile unlocks in the ring cycle in which bit 0 falls or in the next one, and its lock handshake with the core ends two or three ring cycles after that. A host that reads bit 0 low before it writes ``APPLY`` again sends a frame that reaches tile 0 later still. A frame sent sooner meets the ending apply in one of three ways, according to where it is when bit 0 falls and the tiles unlock:
 
 - The frame reaches the top's node while bit 0 is still high, and is refused.
 - The frame passes each tile after that tile has unlocked. A tile whose handshake has not yet ended when the frame passes locks again as soon as it has, and drops staged writes from the frame on (``STATUS`` bit 0 reads 1). The new command goes on like any other.
 - The frame passes one or more tiles while they are still locked, and reaches the top's node after bit 0 has fallen. These tiles stay unlocked and take staged writes, and the new command stays pending until they are locked. They are tiles 0 to j, because the frame passes tile 0 first. Another ``APPLY`` frame locks them and is refused, and the command then goes on and copies the staged values as they are at its take. Block B is held meanwhile, unless the command is late.
+
+While a command waits for tiles that its own frame passed still locked, every ``APPLY`` frame in the ring holds the command until the frame has passed the top's node, whether it entered before or after the command became pending. The frame that locks the missing tiles is therefore always refused, even when its locks complete the command while it is on its way, and the command ends only after that frame has passed every tile. A late command waits for that frame in the same way and then ends late. Such a command is held for as long as ``APPLY`` frames keep entering the ring.
 
 A host that writes ``APPLY`` without reading bit 0 first can tell the last case from ``STATUS`` bit 0, which reads 0 in some tile while ``APPLY_STATUS`` bit 0 reads 1.
 
@@ -367,7 +369,7 @@ A tile's injection changes the first drain of entry ``INJ_ENTRY`` that follows t
      - none
      - none
 
-For codes 0 to 47 the changed entry's residue verdict fails, ``RES_ERRORS`` counts one entry, and the block is rejected like any other, so that its replay passes, or ``fault`` is raised if the block was already a retry. A code from 48 to 63 changes nothing and rejects nothing, but still uses up the arming. In every case ``INJ_ARM`` falls after the drain of the entry. Writing ``INJ_ARM`` with bit 0 clear has no effect. The top's injection flips bit ``INJ_BIT`` of the twelve tiles' total for slot ``INJ_SLOT`` at the first checksum compare of that slot that follows the arming, once. Writes to ``INJ_ENTRY``, ``INJ_SLOT`` or ``INJ_BIT`` while armed are dropped. A correct engine then rejects the affected block and replays it, and the replay passes.
+For codes 0 to 47 the changed entry's residue verdict fails, ``RES_ERRORS`` counts one entry, and the block is rejected like any other, so that its replay passes, or ``fault`` is raised if the block was already a retry. A code from 48 to 63 changes nothing and rejects nothing, but still uses up the arming. In every case ``INJ_ARM`` falls after the drain of the entry. Writing ``INJ_ARM`` with bit 0 clear has no effect. The top's injection flips bit ``INJ_BIT`` of the twelve tiles' total for slot ``INJ_SLOT`` at the first checksum compare of that slot that follows the arming, once. Writes to ``INJ_ENTRY``, ``INJ_SLOT`` or ``INJ_BIT`` while armed are dropped. A correct engine then rejects the affected block and replays it, and the replay passes. An ``INJ_SLOT`` of S or more, or an ``INJ_ENTRY`` of 4S or more, matches nothing, so the arming stays until a ring reset; a top ``INJ_BIT`` of 36 or more flips no bit and is used up at the next compare.
 
 Test
 ----
@@ -409,17 +411,19 @@ Requests that meet
    * - ring write to a staged register while its tile is locked
      - dropped, ``STATUS`` bit 1 set
    * - ``APPLY`` frame that reaches the top's node while an apply is pending
-     - refused, ``APPLY_STATUS`` bit 4 set, the pending one goes on; a tile that had unlocked locks again and stays locked until the pending one has ended
+     - refused, ``APPLY_STATUS`` bit 4 set, and the pending one goes on. If the pending one waits for tiles that its own frame passed still locked, it is held while the frame is in the ring, so the frame is refused even when its locks complete the pending one, and those locks serve the pending one
    * - ``APPLY`` frame that passes a tile in the two or three ring cycles after the tile unlocked from the previous apply
      - the tile locks again when its handshake has ended, and drops staged writes from the frame on; the new apply goes on like any other
    * - ``APPLY`` frame that passes a tile still locked for the previous apply, and reaches the top's node after that apply has ended
-     - the tile stays unlocked and takes staged writes; the new apply stays pending until another ``APPLY`` frame, which is refused, locks the tile
+     - the tile stays unlocked and takes staged writes, and the new apply stays pending until another ``APPLY`` frame locks the tile. That frame holds the apply while it travels, so it is always refused, and the apply ends only after the frame has passed every tile
    * - apply naming a block that has started, or that is only replayed
      - late, nothing changes
    * - ring reset while an apply is pending
      - the command is dropped with its outcome, and the core keeps its active values; if the core had already taken it, the new values stay in force; a ring reset within three core cycles of an apply with take can leave a tile with partly reset values, so the host applies again after a ring reset
    * - core reset while an apply is pending
-     - cancelled
+     - cancelled, whatever the tiles' locks. The outcome is set once the core has left reset, and every tile unlocks. A tile that the apply's frame passed in the two or three ring cycles after the tile unlocked from the previous apply locks only once its handshake has ended, so a core reset that ends in that time can cancel the apply before the tile locks. That tile then stays locked with no apply pending (``STATUS`` bit 0 reads 1), drops staged writes, which set bit 1, and unlocks when the next apply ends
+   * - core reset within a few core cycles after the core has acknowledged an apply operation
+     - the apply ends with the core's outcome, and bit 0 can fall while ``rst_n`` is low. The reset can clear the tiles' acknowledges before their ring side has seen them, and those tiles then stay locked with no apply pending, drop staged writes, which set ``STATUS`` bit 1, and unlock when the next apply ends
    * - injection register written while armed
      - dropped, including a write to ``INJ_BIT`` that would select another step
    * - ``INJ_ARM`` written with bit 0 set while armed
@@ -427,7 +431,7 @@ Requests that meet
    * - ring reset while armed
      - ``INJ_ENTRY``, ``INJ_BIT`` and ``INJ_ARM`` clear, and the core drops the arming within three core cycles of ``INJ_ARM`` clearing; a drain of the entry that reached the multiply stage before that is still changed as its code says, and its block is rejected
    * - core reset while armed
-     - drains in flight are dropped, and the first drain of the entry after the reset is changed. Where a drain had already been changed before the reset and ``INJ_ARM`` still reads 1, the order is free: the core may take the arming again and change a second drain, so ``RES_ERRORS`` can rise by one or two
+     - drains in flight are dropped, and the first drain of the entry after the reset is changed. Where a drain had already been changed before the reset and ``INJ_ARM`` still reads 1, the order is free: the core may take the arming again and change a second drain, and a changed drain that the reset drops is not counted, so ``RES_ERRORS`` can rise by none, one or two. The top's arming is kept for the first compare of its slot after the reset
    * - changed drain in the work that a reject drops
      - the drain is still changed and counted in ``RES_ERRORS``, and the arming is used up; the hub ignores its verdict, and the replay is not changed
    * - arming that meets a drain of the same entry
@@ -540,7 +544,7 @@ Tile partition
    * - ``res_staged``
      - 1
      - out
-     - the tile's staged parameters are locked for an apply, seen on ``clk``
+     - the tile's staged parameters are locked for an apply and the tile has not yet acknowledged an apply operation, seen on ``clk``
    * - ``ring_in_valid``, ``ring_in_data``
      - 1, 8
      - in

@@ -234,7 +234,7 @@ The following choices were made where the protocol left them open:
 
 - The residue reject register is written one edge after the last residue verdict reaches the hub.
 - Verdicts are taken in block order. At S = 2 and K = 8 the residue decision of block n and the checksum decision of block n + 1 fall on the same edge, and the commit of n ends its retry state before the reject of n + 1 is judged.
-- ``act_ready`` and ``wgt_ready`` are set from the hub state of the previous edge, so they are first seen high the edge after the handshake.
+- ``act_ready`` and ``wgt_ready`` are set from the hub state of the previous edge, so they are first seen high two edges after the handshake.
 - The sequencer's operation at the reject edge is issued from its old state and is part of the dropped work.
 
 Parameters and test hooks
@@ -243,12 +243,15 @@ Parameters and test hooks
 Parameters and the apply command are described in the interface document. On the core side:
 
 - The top synchronizes the apply request once and latches the block index and depth with it.
-- The command is late, and is answered at once, if (B - N) mod 2^16 is 2^15 or more, where N is the next block that has never started. An apply for N itself is not late.
+- The command is late if (B - N) mod 2^16 is 2^15 or more, where N is the next block that has never started. An apply for N itself is not late. A late command ends as the unlock below states.
 - Otherwise the sequencer waits until block B is next. It holds B's first accumulate until block B - 1 has committed and every tile shows ``res_staged``, then issues an apply operation with take to all tiles and switches K.
-- A late or cancelled command still sends an apply operation without take once every tile shows ``res_staged``, so that the tiles unlock.
+- A late command still sends an apply operation without take once every tile shows ``res_staged``, so that the tiles unlock. A cancelled command sends it as soon as no hold is up, and a tile that is not locked ignores it.
+- A tile's ``res_staged`` is high while its lock is seen and its last apply operation is not yet acknowledged, so it falls one core cycle after the operation reaches the tile, before the top's own acknowledge rises. A request that follows therefore never sees the previous apply's levels.
 - After a core reset the engine is not configured, and both input streams stay stopped until an apply for block 0 is taken. A request that is already present when the core comes out of reset is cancelled.
 
 Each tile qualifies its copy with its own synchronized lock level, which the ``APPLY`` frame sets as it passes. Since that frame passes every tile before the top's node decodes it, every tile's lock is set at least one ring cycle before the top's request, unless the frame passed a tile while that tile was still locked for the previous apply. Such a tile stays unlocked, and the new command waits for it until another ``APPLY`` frame locks it (interface document, Parameters).
+
+The top's node tells this case from the frame itself. A tile that is locked and has not yet had its lock acknowledged sets bit 5 of the command byte of every frame to the top's node that passes it, and the top's node clears the bit before the frame leaves the ring. A new command whose frame arrives with bit 5 set waits for tiles that are still unlocked. The ring's entry stage times every ``APPLY`` frame for 17 ring cycles from the cycle in which its data byte enters: 13 cycles to reach the top's node, and a relock at tile 11 that lands up to three cycles after the frame passed it. While a waiting command is pending and any ``APPLY`` frame is timed, the hold is high, and such a command raises its request only once no frame is timed, so that a frame already in the ring as the command becomes pending is covered too. The hold reaches the core through a two-flop synchronizer, and while it is high the sequencer neither takes nor unlocks. A synchronizer is enough because a frame that enters once the request is up locks its first tile a ring cycle after it enters, and that lock reaches the core's ``res_staged`` several core cycles after that, so the core sees the hold first. The pending command therefore cannot end before the frame has reached the top's node, and the frame is refused.
 
 Error events cross from the core to the ring as a request that the ring side acknowledges (four-phase). The core counts events still waiting. The ring side counts a rising edge of its synchronized request, and its edge detector follows the synchronizer during a ring reset, so a reset of either domain alone adds no count.
 
