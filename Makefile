@@ -243,6 +243,11 @@ r15-pictures:
 # deep clock leaves up to 15 ps early and the open round pads what they miss.
 # the 1.15 GHz tile repairs setup to 24 ps: without a margin its scan_in[5]
 # input path, padded for hold, ended at +12.4 ps against the goal of +17.7 ps.
+# the 1.15 GHz grade ends the open hold round with one more round whose port
+# hold delays count from the slow corner's reference register: with the fast
+# corner's alone, sign-off read the tile's input ctl_rel_entry[5] at +2.6 ps
+# of hold at the slow corner against the goal of +5.0 ps, where the flow read
+# every hold end at +8.9 ps or more.
 R16_BUILD := $(BUILD)/release_1_6
 R16_1150_BUILD := $(BUILD)/release_1_6_1150
 r16_settings = $(r15_settings) TILE_SOURCES=. TOP_SOURCES=. ROUTED_EXTRACTION=open OPEN_ROUTED_REPAIR_TCL=$(abspath tools/open_routed_repair.tcl)
@@ -253,7 +258,8 @@ r16_make = $(MAKE) --no-print-directory BUILD=$(R16_BUILD) GRADE=1.6 $(r16_setti
 r16_1150_make = $(MAKE) --no-print-directory BUILD=$(R16_1150_BUILD) GRADE=1.6-1150 CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	TILE_GATE_OUTSIDE_PCT=$(GRADE_GATE_OUTSIDE_PCT) $(r16_settings) TILE_CTS_ROOT=centroid \
 	TILE_SETUP_SLACK_MARGIN=24 TOP_SETUP_SLACK_MARGIN=45 TOP_ROUTED_HOLD_MARGIN=12 TILE_OPEN_HOLD_MARGIN=5.5 \
-	TOP_OPEN_HOLD_MARGIN=10.5 HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
+	TOP_OPEN_HOLD_MARGIN=10.5 OPEN_ROUTED_REPAIR_TCL=$(abspath tools/open_slow_hold_repair.tcl) \
+	HOLD_CELLS_MAX=438 HOLD_CELLS_TOP_MAX=3958 $(1)
 
 .PHONY: r16-views r16-views-1060 r16-views-1150 r16-checks r16-pictures clock-correlation-1.5 clock-correlation-1.6
 r16-views: r16-views-1060 r16-views-1150
