@@ -645,6 +645,28 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 
      - 
      - hold cells 118 and 182 tile, 2,504 (within 3,069) and 1,588 top; flow and sign-off within 1.1 ps in hold at the tops
+   * - ``layout-1.6b``
+     - 2f5edfa's flow on the sources of 23938fe (``make r16-views``), with the trial tiles of the run record
+     - both, both grades
+     - GDS, flow final reports, own checks
+     - +29.4 tile, +127.8 top at 1.06 GHz; +33.9 tile, +61.9 top at 1.15 GHz (flow)
+     - 0
+     - +9.1, +10.2 at 1.06 GHz; +8.9, +3.0 at 1.15 GHz (flow)
+     - 0
+     - 
+     - 
+     - hold cells 297 and 70 tile, 1,967 and 1,817 top; ``make r16-checks`` failed on the 1.06 GHz tile's hold cells and the 1.15 GHz flat hold (+3.4 ps)
+   * - ``record-1.6``
+     - 2f5edfa's flow, ``layout-1.6b``'s layouts; ``signoff run --record`` of the four release 1.6 configurations at 14872ea
+     - both, both grades
+     - full sign-off
+     - +29.5 tile, +127.2 top at 1.06 GHz; +33.8 tile, +64.4 top at 1.15 GHz
+     - 0
+     - +9.1, +10.0 at 1.06 GHz; +6.2, +3.4 at 1.15 GHz
+     - 0
+     - 0
+     - 3,452.4 and 3,484.3 tile
+     - SIGNOFF PASS for both tiles and the 1.06 GHz top; the 1.15 GHz top passed 29 checks and failed its hold goal alone (+3.4 ps against +9.8 ps); power 4.326, 65.29, 4.600 and 69.45 mW
 
 Records of the runs that decided something:
 
@@ -667,8 +689,9 @@ Records of the runs that decided something:
 - ``hold-count`` to ``hold-c3``, ``hold-s1``, ``record-1.3``, ``checks-1.3`` and ``release-1.3``: :doc:`hold_recovery`
 - ``hold-trace-1.3``, ``tree-1150``, ``hold-d1`` to ``hold-d7``, ``final-1.4``, ``record-1.4`` and ``release-1.4``: :doc:`hold_repair_1_4`
 - ``port-corr-1.4``, ``layout-1.5a``, ``record-1.5``, ``port-corr-1.5`` and ``release-1.5``: :doc:`release_1_5`
-- ``clock-corr-1.5`` and ``layout-1.6a``: :doc:`release_1_6`
+- ``clock-corr-1.5``, ``layout-1.6a``, ``layout-1.6b`` and ``record-1.6``: :doc:`release_1_6`
+- the bench runs of the apply command before and after its repair: :doc:`apply_command`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
-``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, for the 1.15 GHz grade from ``grade-3``, for release 1.3 from ``record-1.3``, for release 1.4 from ``record-1.4``, and for release 1.5 from ``record-1.5``; a later run's record check, and the release bars, compare its main figures with it.
+``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, for the 1.15 GHz grade from ``grade-3``, for release 1.3 from ``record-1.3``, for release 1.4 from ``record-1.4``, for release 1.5 from ``record-1.5``, and for release 1.6 from ``record-1.6``; a later run's record check, and the release bars, compare its main figures with it.

@@ -1,7 +1,7 @@
 Extraction of release 1.6
 =========================
 
-Release 1.5 timed every port as sign-off does, yet its tops' worst ports still read up to 9.0 ps of hold and 8.3 ps of setup away from sign-off, and the 1.06 GHz top needed a routed hold margin of 22 ps, which took it to 4,165 hold cells against its limit of 3,069 (``hold-cells-1.5``). Release 1.6 finds where the flow's extraction after routing parts from sign-off's, and extracts the routed wires of the routed repair, the final report and the views as sign-off extracts them. RTL, outlines, pins, pin order, chains, budgets and limits are release 1.5's.
+Release 1.5 timed every port as sign-off does, yet its tops' worst ports still read up to 9.0 ps of hold and 8.3 ps of setup away from sign-off, and the 1.06 GHz top needed a routed hold margin of 22 ps, which took it to 4,165 hold cells against its limit of 3,069 (``hold-cells-1.5``). Release 1.6 finds where the flow's extraction after routing parts from sign-off's, and extracts the routed wires of the routed repair, the final report and the views as sign-off extracts them. Outlines, pins, pin order, chains, budgets and limits are release 1.5's; attempt 2 also lays out the repaired apply command (run record Apply command of release 1.6).
 
 Cause
 -----
@@ -153,11 +153,114 @@ Sign-off's slack on these layouts (``signoff run --only slack``, not yet the ful
 
 Both tops now meet their hold goals with the flow and sign-off within 1.1 ps in hold, against 9 to 10 ps in release 1.5; the 1.15 GHz top's setup reads 2.4 ps better in the flow than at sign-off, which is still to be traced.
 
+Attempt 2
+---------
+
+``layout-1.6b`` lays out both grades again from the sources with the apply command's repair (commits 4b3952d and b797d74: a few gates in the tile's ring node, about a dozen registers in the top's), with attempt 1's settings, from a clean build folder. The tile's changed netlist moved its placement and clock tree, and three layouts of the tiles were read before the settings below stood:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile layout
+     - Setup, flow (ps)
+     - Hold, flow (ps)
+     - Hold cells
+     - Power, sign-off (mW)
+     - Outcome
+   * - 1.15 GHz, attempt 1's settings
+     - +12.4 (``scan_in[5]`` into an accumulator, padded for hold)
+     - +8.9
+     -
+     -
+     - under the setup goal of +17.7 ps; repaired to a setup margin of 24 ps instead
+   * - 1.15 GHz, setup margin 24 ps
+     - +33.9
+     - +8.9 (fast); +2.6 at the slow corner on sign-off's reference
+     -
+     - 4.600
+     - sign-off hold +2.6 ps against the goal of +5.0 ps (below); a last round on the slow corner's references added
+   * - 1.15 GHz, with that round
+     - +33.9
+     - +8.9 (fast); +6.1 on the slow corner's references
+     -
+     -
+     - kept
+   * - 1.06 GHz, attempt 1's settings
+     - +29.4
+     - +9.1
+     - 297 (261 on input ports)
+     - 4.327
+     - kept; over the hold-cell limit of 147
+   * - 1.06 GHz, clock gates at the centroid
+     - +20.0
+     - +9.3
+     - 90
+     - 4.376
+     - over the power goal of 4.37 mW; not kept
+
+The 1.06 GHz tile's tree spreads the core clock over 95.6 ps at the slow corner with the flow's own gate placement, and hold repair then pads 261 input ports whose registers take the clock late; with the gates at the centroid of their registers, as the 1.15 GHz tiles have had since release 1.4, the spread is 86.5 ps and the tile holds 90 hold cells, but its tree draws 0.798 mW against 0.771 mW and the tile 4.376 mW, over its power goal. The power goal is a sign-off goal and the hold-cell limit the project's own, so the flow's placement stands and the hold cells are a listed miss (signoff/pending, ``hold-cells-1.6``).
+
+The 1.15 GHz tile's sign-off read its worst hold at the slow corner, on the input ``ctl_rel_entry[5]`` into ``u_control.release_entry[5]``, at +2.6 ps::
+
+    Startpoint: ctl_rel_entry[5] (input port clocked by clk)
+    Endpoint: u_control.release_entry[5]$_DFF_P_
+                0.0434    0.2734 v input external delay
+                          0.3002   data arrival time
+                          0.2976   data required time
+                          0.0026   slack (MET)
+
+At that corner sign-off counts the input delay from the register nearest the slow corner's mean arrival, while every round of the flow counted hold from the fast corner's register, and the flow read every hold end at +8.9 ps or more. Timed on the slow corner's references the flow read +2.58 ps, sign-off's figure. The grade's layouts now end with one more round on those references (tools/open_slow_hold_repair.tcl), which left the tile at +6.11 ps there and +8.86 ps on the fast corner's.
+
+The tops were laid out on these tiles (``make r16-views``). The 1.06 GHz top's routed hold repair padded to +12.2 ps on the open extractor's wires, and its final report read +127.8 ps of setup and +10.2 ps of hold. The 1.15 GHz top read +61.9 and +3.0 ps: its worst hold end, ``out_ready`` into ``u_collector.empty_q``, takes the clock 46 ps after the fast corner's reference register and 65 ps before the slow corner's, so a hold buffer of about 25 ps at the slow corner would take the end's setup from +61.9 ps under the goal of +38.1 ps, and the repair, held to a setup margin of 45 ps, left it.
+
+``record-1.6`` signed off the four levels with ``--record`` (sources of commit 23938fe, sign-off configurations of commit 14872ea with the corrected scan-port bars):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+     - Hold cells
+   * - tile, 1.06 GHz
+     - SIGNOFF PASS, 29 checks
+     - +29.5
+     - +9.1
+     - 4.326
+     - 297 (limit 147)
+   * - tile, 1.15 GHz
+     - SIGNOFF PASS, 29 checks
+     - +33.8
+     - +6.2 (slow corner)
+     - 4.600
+     - 70
+   * - top, 1.06 GHz
+     - SIGNOFF PASS, 30 checks
+     - +127.2
+     - +10.0
+     - 65.29 (goal 65.43)
+     - 1,967 (limit 3,069)
+   * - top, 1.15 GHz
+     - SIGNOFF FAIL on the hold goal, 29 checks passed
+     - +64.4
+     - +3.4 (goal +9.8)
+     - 69.45 (goal 71.1)
+     - 1,817
+
+From the 1.15 GHz top's sign-off::
+
+    FAIL  goals        10 of 11 items passed, 0 s
+            fail hold_slack_ns: 0.003373 (at least 0.0098)
+    SIGNOFF FAIL santolina_conv-1.6-1150 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+
+``make r16-checks`` passed every own check but two: ``hold-cells`` of the 1.06 GHz grade (``HOLD CELLS FAILED: conv_tile holds 297 hold cells, over 147``) and ``flat-timing`` of the 1.15 GHz grade (``FLAT TIMING FAILED: hold slack 3.4 ps, under the 8 ps asked for``, the same end). Both stand in signoff/pending with the top's hold goal.
+
 Not run or left open
 --------------------
 
-- The full sign-off of the release 1.6 layouts (``--record``), so power, the goals' check and the rest are unmeasured; the 1.06 GHz top's power goal (65.43 mW) is open.
-- ``make clock-correlation-1.6`` and the port tables after the change were not run; the figures above are the final reports beside sign-off's slack.
-- The setup margins of the tops' hold repair (92 and 45 ps) were not timed again on the matched wires.
-- The tiles' input hold at the slow corner still counts from the fast corner's register (92 and 152 input-port hold cells).
-- Own checks of the release 1.6 layouts, the release run, and ``release-1.5-check`` inside ``make release-checks``.
+- The release run of release 1.6, and ``make release-checks`` since the earlier releases' sources became a copy of the present ones with release 1.6's change taken back (the copies equal commit 98fc7f9's sources file for file).
+- ``make clock-correlation-1.6`` and the port tables after the change.
+- The setup margins of the tops' hold repair (92 and 45 ps) were not timed again on the matched wires; at 1.15 GHz the margin now keeps one end short of its hold goal.
+- The 1.06 GHz tile still counts its ports' hold at the slow corner from the fast corner's register; its slow corner met its goal in this layout.
