@@ -260,7 +260,7 @@ From the 1.15 GHz top's sign-off::
 Not run or left open
 --------------------
 
-- The release run of release 1.6, and ``make release-checks`` since the earlier releases' sources became a copy of the present ones with release 1.6's change taken back (the copies equal commit 98fc7f9's sources file for file).
+- The release run of release 1.6. (``make release-checks`` at commit 368d28c, after the earlier releases' sources became a copy of the present ones with release 1.6's change taken back, rebuilt releases 1.2 to 1.5 and held releases 1.0 to 1.5 to their hashes: every file equal.)
 - ``make clock-correlation-1.6`` and the port tables after the change.
 - The setup margins of the tops' hold repair (92 and 45 ps) were not timed again on the matched wires; at 1.15 GHz the margin now keeps one end short of its hold goal.
 - The 1.06 GHz tile still counts its ports' hold at the slow corner from the fast corner's register; its slow corner met its goal in this layout.
