@@ -13,6 +13,58 @@ index 49bce82..8a481d1 100644
  
    // top node registers
    localparam logic [7:0] TOP_REG_DEPTH_LO = 8'h00;
+diff --git a/rtl/tile/tile_control.sv b/rtl/tile/tile_control.sv
+index 718f22a..a8de0e3 100644
+--- a/rtl/tile/tile_control.sv
++++ b/rtl/tile/tile_control.sv
+@@ -56,17 +56,22 @@ module tile_control
+       accumulate[0] <= 1'b0;
+       sum_stage[0] <= 1'b0;
+       drain_stage[0] <= 1'b0;
+-      apply <= 1'b0;
+       release_valid <= 1'b0;
+     end else begin
+       accumulate[0] <= act_valid;
+       sum_stage[0] <= ctl_sum;
+       drain_stage[0] <= ctl_drain;
+-      apply <= ctl_apply;
+       release_valid <= ctl_rel;
+     end
+   end
+ 
++  // an apply operation that has left the top reaches the lock handshake even
++  // through a core reset, because the top's acknowledge may already have
++  // ended the apply on the ring side
++  always_ff @(posedge clk) begin
++    apply <= ctl_apply;
++  end
++
+   always_ff @(posedge clk) begin
+     slot_stage[0] <= ctl_slot;
+     first_stage[0] <= ctl_first;
+diff --git a/rtl/tile/tile_parameters.sv b/rtl/tile/tile_parameters.sv
+index ab29318..637a6cf 100644
+--- a/rtl/tile/tile_parameters.sv
++++ b/rtl/tile/tile_parameters.sv
+@@ -48,12 +48,16 @@ module tile_parameters
+   assign lock_open = lock_sync & !lock_acknowledge;
+   assign copy = apply & apply_take & lock_open;
+ 
++  // the ring side unlocks on the acknowledge, so a core reset leaves it
++  // to follow the lock
++  always_ff @(posedge clk) begin
++    lock_acknowledge <= lock_sync & (lock_acknowledge | apply);
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      lock_acknowledge <= 1'b0;
+       res_staged <= 1'b0;
+     end else begin
+-      lock_acknowledge <= lock_sync & (lock_acknowledge | apply);
+       res_staged <= lock_open & !apply;
+     end
+   end
 diff --git a/rtl/tile/tile_ring_node.sv b/rtl/tile/tile_ring_node.sv
 index 1fe5042..1c7a87e 100644
 --- a/rtl/tile/tile_ring_node.sv
@@ -36,18 +88,19 @@ index 1fe5042..1c7a87e 100644
        ring_out_data <= read_value;
      end else begin
 diff --git a/rtl/top/apply_control.sv b/rtl/top/apply_control.sv
-index 18d5b7c..8a97b71 100644
+index 18d5b7c..5377e59 100644
 --- a/rtl/top/apply_control.sv
 +++ b/rtl/top/apply_control.sv
-@@ -5,6 +5,7 @@ module apply_control
+@@ -5,6 +5,8 @@ module apply_control
    input  logic               rst_n,
    input  logic               scan_en,
    input  logic               request,
 +  input  logic               hold,
++  input  logic               transit,
    input  logic [BLOCK_W-1:0] request_block,
    input  logic [SET_W-1:0]   request_depth,
    input  logic [BLOCK_W-1:0] block,
-@@ -13,6 +14,7 @@ module apply_control
+@@ -13,6 +15,7 @@ module apply_control
    output logic               start_hold,
    output logic               take_wanted,
    output logic               unlock_wanted,
@@ -55,28 +108,47 @@ index 18d5b7c..8a97b71 100644
    output logic [SET_W-1:0]   depth,
    output logic               acknowledge,
    output logic [2:0]         result
-@@ -33,6 +35,7 @@ module apply_control
+@@ -33,6 +36,8 @@ module apply_control
    state_t             state_q;
    state_t             state_next;
    logic               request_sync;
 +  logic               hold_sync;
++  logic               transit_sync;
    logic               low_seen_q;
    logic [BLOCK_W-1:0] block_q;
    logic [BLOCK_W-1:0] ahead;
-@@ -47,6 +50,12 @@ module apply_control
+@@ -47,6 +52,12 @@ module apply_control
      .q  (request_sync)
    );
  
-+  sync_2ff u_hold_sync (
++  sync_2ff #(.WIDTH(2)) u_hold_sync (
 +    .clk(clk),
-+    .d  (hold),
-+    .q  (hold_sync)
++    .d  ({hold, transit}),
++    .q  ({hold_sync, transit_sync})
 +  );
 +
    // a request that is high from reset on was raised before the core could
    // see it, so it is cancelled rather than evaluated
    always_ff @(posedge clk) begin
-@@ -130,7 +139,10 @@ module apply_control
+@@ -120,17 +131,28 @@ module apply_control
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       state_q <= IDLE;
+-      acknowledge <= 1'b0;
+-      result <= '0;
+     end else begin
+       state_q <= state_next;
+-      acknowledge <= (state_next == ANSWER);
++    end
++  end
++
++  // the ring side ends the apply on the acknowledge and then reads the
++  // result, so a core reset clears neither: both hold until the request falls
++  always_ff @(posedge clk) begin
++    acknowledge <= request_sync & (acknowledge | (rst_n & (state_next == ANSWER)));
++    if (rst_n) begin
+       result <= result_next;
+     end
    end
  
    assign start_hold = (state_q == EVALUATE) | ((state_q == WAIT_BLOCK) & block_match);
@@ -85,51 +157,87 @@ index 18d5b7c..8a97b71 100644
 +  // a held command waits for an APPLY frame on its way to the ring node,
 +  // whose locks it may need
 +  assign take_wanted = (state_q == WAIT_BLOCK) & block_match & !hold_sync;
-+  assign unlock_wanted = (state_q == UNLOCK) & !hold_sync;
++  // a cancel goes without waiting for every tile's lock, so it also waits
++  // until the APPLY frames in the ring have passed every tile, whose relocks
++  // land by then
++  assign unlock_wanted = (state_q == UNLOCK) & !hold_sync & !(cancelling & transit_sync);
 +  assign cancelling = (result == RESULT_CANCELLED);
  
  endmodule
+diff --git a/rtl/top/dist_group.sv b/rtl/top/dist_group.sv
+index 06a8809..e844c26 100644
+--- a/rtl/top/dist_group.sv
++++ b/rtl/top/dist_group.sv
+@@ -80,19 +80,22 @@ module dist_group
+         acc[s] <= 1'b0;
+         sum[s] <= 1'b0;
+         drain[s] <= 1'b0;
+-        apply[s] <= 1'b0;
+         rel[s] <= 1'b0;
+         wgt_valid[s] <= '0;
+       end else begin
+         acc[s] <= acc[s-1];
+         sum[s] <= sum[s-1];
+         drain[s] <= drain[s-1];
+-        apply[s] <= apply[s-1];
+         rel[s] <= rel[s-1];
+         wgt_valid[s] <= wgt_valid[s-1];
+       end
+     end
+ 
++    // an issued apply operation reaches the tiles through a core reset
++    always_ff @(posedge clk) begin
++      apply[s] <= apply[s-1];
++    end
++
+     always_ff @(posedge clk) begin
+       slot[s] <= slot[s-1];
+       first[s] <= first[s-1];
 diff --git a/rtl/top/santolina_conv.sv b/rtl/top/santolina_conv.sv
-index 28bcc03..7c776fe 100644
+index 28bcc03..9ab5de1 100644
 --- a/rtl/top/santolina_conv.sv
 +++ b/rtl/top/santolina_conv.sv
-@@ -102,6 +102,7 @@ module santolina_conv
+@@ -102,6 +102,8 @@ module santolina_conv
  
    // ring crossings
    logic                                 apply_request;
 +  logic                                 apply_hold;
++  logic                                 apply_transit;
    logic [BLOCK_W-1:0]                   apply_block;
    logic [SET_W-1:0]                     apply_depth;
    logic                                 apply_acknowledge;
-@@ -225,6 +226,7 @@ module santolina_conv
+@@ -225,6 +227,8 @@ module santolina_conv
      .release_next     (release_next),
      .staged_all       (staged_all),
      .apply_request    (apply_request),
 +    .apply_hold       (apply_hold),
++    .apply_transit    (apply_transit),
      .apply_block      (apply_block),
      .apply_depth      (apply_depth),
      .apply_acknowledge(apply_acknowledge),
-@@ -981,6 +983,7 @@ module santolina_conv
+@@ -981,6 +985,8 @@ module santolina_conv
      .replay_event      (replay_event),
      .fault_event       (fault_event),
      .apply_request     (apply_request),
 +    .apply_hold        (apply_hold),
++    .apply_transit     (apply_transit),
      .apply_block       (apply_block),
      .apply_depth       (apply_depth),
      .apply_acknowledge (apply_acknowledge),
 diff --git a/rtl/top/sequencer.sv b/rtl/top/sequencer.sv
-index 635f695..bfb1efa 100644
+index 635f695..71f7310 100644
 --- a/rtl/top/sequencer.sv
 +++ b/rtl/top/sequencer.sv
-@@ -21,6 +21,7 @@ module sequencer
+@@ -21,6 +21,8 @@ module sequencer
    input  logic                  staged_all,
  
    input  logic                  apply_request,
 +  input  logic                  apply_hold,
++  input  logic                  apply_transit,
    input  logic [BLOCK_W-1:0]    apply_block,
    input  logic [SET_W-1:0]      apply_depth,
    output logic                  apply_acknowledge,
-@@ -78,6 +79,7 @@ module sequencer
+@@ -78,6 +80,7 @@ module sequencer
    logic               start_hold;
    logic               take_wanted;
    logic               unlock_wanted;
@@ -137,15 +245,16 @@ index 635f695..bfb1efa 100644
    logic [SET_W-1:0]   command_depth;
    logic               take_go;
    logic               unlock_go;
-@@ -105,6 +107,7 @@ module sequencer
+@@ -105,6 +108,8 @@ module sequencer
      .rst_n        (rst_n),
      .scan_en      (scan_en),
      .request      (apply_request),
 +    .hold         (apply_hold),
++    .transit      (apply_transit),
      .request_block(apply_block),
      .request_depth(apply_depth),
      .block        (block_q),
-@@ -113,14 +116,16 @@ module sequencer
+@@ -113,14 +118,16 @@ module sequencer
      .start_hold   (start_hold),
      .take_wanted  (take_wanted),
      .unlock_wanted(unlock_wanted),
@@ -165,18 +274,19 @@ index 635f695..bfb1efa 100644
  
    assign acc_go = !restart & !apply_go & (phase_q == ACCUMULATE) & act_head_valid
 diff --git a/rtl/top/top_ring_node.sv b/rtl/top/top_ring_node.sv
-index 708eba4..f7d43c3 100644
+index 708eba4..979fe0b 100644
 --- a/rtl/top/top_ring_node.sv
 +++ b/rtl/top/top_ring_node.sv
-@@ -25,6 +25,7 @@ module top_ring_node
+@@ -25,6 +25,8 @@ module top_ring_node
    input  logic               fault_event,
  
    output logic               apply_request,
 +  output logic               apply_hold,
++  output logic               apply_transit,
    output logic [BLOCK_W-1:0] apply_block,
    output logic [SET_W-1:0]   apply_depth,
    input  logic               apply_acknowledge,
-@@ -36,6 +37,13 @@ module top_ring_node
+@@ -36,6 +38,13 @@ module top_ring_node
    input  logic               inject_acknowledge
  );
  
@@ -190,7 +300,7 @@ index 708eba4..f7d43c3 100644
    logic [1:0]         position_q;
    logic               is_command;
    logic               is_data;
-@@ -43,6 +51,8 @@ module top_ring_node
+@@ -43,6 +52,8 @@ module top_ring_node
    logic               hit;
    logic               frame_hit_q;
    logic               frame_read_q;
@@ -199,7 +309,7 @@ index 708eba4..f7d43c3 100644
    logic [RING_W-1:0]  frame_address_q;
    logic               write;
    logic               write_apply;
-@@ -82,6 +92,58 @@ module top_ring_node
+@@ -82,6 +93,61 @@ module top_ring_node
      entry_data <= ring_in_data;
    end
  
@@ -247,18 +357,21 @@ index 708eba4..f7d43c3 100644
 +
 +  assign in_transit = entry_apply | (transit_count_q > 5'd1);
 +
++  // a cancel waits for every APPLY frame in the ring, whatever the command
 +  always_ff @(posedge ring_clk) begin
 +    if (!ring_rst_n) begin
 +      apply_hold <= 1'b0;
++      apply_transit <= 1'b0;
 +    end else begin
 +      apply_hold <= pending_q & incomplete_q & in_transit;
++      apply_transit <= pending_q & in_transit;
 +    end
 +  end
 +
    // frame position of the byte arriving from the last tile
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
-@@ -125,6 +187,7 @@ module top_ring_node
+@@ -125,6 +191,7 @@ module top_ring_node
    always_ff @(posedge ring_clk) begin
      if (is_command) begin
        frame_read_q <= node_in_data[RING_CMD_READ];
@@ -266,7 +379,7 @@ index 708eba4..f7d43c3 100644
      end
    end
  
-@@ -170,13 +233,21 @@ module top_ring_node
+@@ -170,13 +237,21 @@ module top_ring_node
      end
    end
  
@@ -290,7 +403,7 @@ index 708eba4..f7d43c3 100644
      end
    end
  
-@@ -244,9 +315,12 @@ module top_ring_node
+@@ -244,9 +319,12 @@ module top_ring_node
    // the result is stable while the acknowledge is high
    assign apply_done = apply_request & apply_acknowledge_sync;
  
@@ -303,7 +416,7 @@ index 708eba4..f7d43c3 100644
        apply_request <= 1'b0;
        outcome_q <= '0;
        refused_q <= 1'b0;
-@@ -255,11 +329,12 @@ module top_ring_node
+@@ -255,11 +333,12 @@ module top_ring_node
          pending_q <= 1'b0;
          apply_request <= 1'b0;
          outcome_q <= apply_result;

@@ -79,8 +79,8 @@ reason = "test_mode bypasses both reset synchronizers, so in shift mode each res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.apply_request", "u_ring_node.apply_hold", "u_ring_node.inject_request", "u_ring_node.u_csum_crossing.request", "u_ring_node.u_csum_crossing.request_seen", "u_ring_node.u_fault_crossing.request", "u_ring_node.u_fault_crossing.request_seen", "u_ring_node.u_replay_crossing.request", "u_ring_node.u_replay_crossing.request_seen", "u_sequencer.u_apply.acknowledge", "u_verdict.inject_acknowledge"]
-reason = "four-phase requests and acknowledges of the apply command, the checksum injection and the three event counters, and the level that holds the apply command while an APPLY frame travels the ring; each enters a two-flop synchronizer of the other clock"
+from = ["u_ring_node.apply_request", "u_ring_node.apply_hold", "u_ring_node.apply_transit", "u_ring_node.inject_request", "u_ring_node.u_csum_crossing.request", "u_ring_node.u_csum_crossing.request_seen", "u_ring_node.u_fault_crossing.request", "u_ring_node.u_fault_crossing.request_seen", "u_ring_node.u_replay_crossing.request", "u_ring_node.u_replay_crossing.request_seen", "u_sequencer.u_apply.acknowledge", "u_verdict.inject_acknowledge"]
+reason = "four-phase requests and acknowledges of the apply command, the checksum injection and the three event counters, and the two levels that hold the apply command, or its cancel, while an APPLY frame travels the ring; each enters a two-flop synchronizer of the other clock"
 
 [[crossing]]
 scheme = "qualified"

@@ -56,15 +56,20 @@ module tile_control
       accumulate[0] <= 1'b0;
       sum_stage[0] <= 1'b0;
       drain_stage[0] <= 1'b0;
-      apply <= 1'b0;
       release_valid <= 1'b0;
     end else begin
       accumulate[0] <= act_valid;
       sum_stage[0] <= ctl_sum;
       drain_stage[0] <= ctl_drain;
-      apply <= ctl_apply;
       release_valid <= ctl_rel;
     end
+  end
+
+  // an apply operation that has left the top reaches the lock handshake even
+  // through a core reset, because the top's acknowledge may already have
+  // ended the apply on the ring side
+  always_ff @(posedge clk) begin
+    apply <= ctl_apply;
   end
 
   always_ff @(posedge clk) begin

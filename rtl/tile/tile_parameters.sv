@@ -48,12 +48,16 @@ module tile_parameters
   assign lock_open = lock_sync & !lock_acknowledge;
   assign copy = apply & apply_take & lock_open;
 
+  // the ring side unlocks on the acknowledge, so a core reset leaves it
+  // to follow the lock
+  always_ff @(posedge clk) begin
+    lock_acknowledge <= lock_sync & (lock_acknowledge | apply);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lock_acknowledge <= 1'b0;
       res_staged <= 1'b0;
     end else begin
-      lock_acknowledge <= lock_sync & (lock_acknowledge | apply);
       res_staged <= lock_open & !apply;
     end
   end

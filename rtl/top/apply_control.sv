@@ -6,6 +6,7 @@ module apply_control
   input  logic               scan_en,
   input  logic               request,
   input  logic               hold,
+  input  logic               transit,
   input  logic [BLOCK_W-1:0] request_block,
   input  logic [SET_W-1:0]   request_depth,
   input  logic [BLOCK_W-1:0] block,
@@ -36,6 +37,7 @@ module apply_control
   state_t             state_next;
   logic               request_sync;
   logic               hold_sync;
+  logic               transit_sync;
   logic               low_seen_q;
   logic [BLOCK_W-1:0] block_q;
   logic [BLOCK_W-1:0] ahead;
@@ -50,10 +52,10 @@ module apply_control
     .q  (request_sync)
   );
 
-  sync_2ff u_hold_sync (
+  sync_2ff #(.WIDTH(2)) u_hold_sync (
     .clk(clk),
-    .d  (hold),
-    .q  (hold_sync)
+    .d  ({hold, transit}),
+    .q  ({hold_sync, transit_sync})
   );
 
   // a request that is high from reset on was raised before the core could
@@ -129,11 +131,16 @@ module apply_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      acknowledge <= 1'b0;
-      result <= '0;
     end else begin
       state_q <= state_next;
-      acknowledge <= (state_next == ANSWER);
+    end
+  end
+
+  // the ring side ends the apply on the acknowledge and then reads the
+  // result, so a core reset clears neither: both hold until the request falls
+  always_ff @(posedge clk) begin
+    acknowledge <= request_sync & (acknowledge | (rst_n & (state_next == ANSWER)));
+    if (rst_n) begin
       result <= result_next;
     end
   end
@@ -142,7 +149,10 @@ module apply_control
   // a held command waits for an APPLY frame on its way to the ring node,
   // whose locks it may need
   assign take_wanted = (state_q == WAIT_BLOCK) & block_match & !hold_sync;
-  assign unlock_wanted = (state_q == UNLOCK) & !hold_sync;
+  // a cancel goes without waiting for every tile's lock, so it also waits
+  // until the APPLY frames in the ring have passed every tile, whose relocks
+  // land by then
+  assign unlock_wanted = (state_q == UNLOCK) & !hold_sync & !(cancelling & transit_sync);
   assign cancelling = (result == RESULT_CANCELLED);
 
 endmodule

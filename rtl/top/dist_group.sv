@@ -80,17 +80,20 @@ module dist_group
         acc[s] <= 1'b0;
         sum[s] <= 1'b0;
         drain[s] <= 1'b0;
-        apply[s] <= 1'b0;
         rel[s] <= 1'b0;
         wgt_valid[s] <= '0;
       end else begin
         acc[s] <= acc[s-1];
         sum[s] <= sum[s-1];
         drain[s] <= drain[s-1];
-        apply[s] <= apply[s-1];
         rel[s] <= rel[s-1];
         wgt_valid[s] <= wgt_valid[s-1];
       end
+    end
+
+    // an issued apply operation reaches the tiles through a core reset
+    always_ff @(posedge clk) begin
+      apply[s] <= apply[s-1];
     end
 
     always_ff @(posedge clk) begin

@@ -103,6 +103,7 @@ module santolina_conv
   // ring crossings
   logic                                 apply_request;
   logic                                 apply_hold;
+  logic                                 apply_transit;
   logic [BLOCK_W-1:0]                   apply_block;
   logic [SET_W-1:0]                     apply_depth;
   logic                                 apply_acknowledge;
@@ -227,6 +228,7 @@ module santolina_conv
     .staged_all       (staged_all),
     .apply_request    (apply_request),
     .apply_hold       (apply_hold),
+    .apply_transit    (apply_transit),
     .apply_block      (apply_block),
     .apply_depth      (apply_depth),
     .apply_acknowledge(apply_acknowledge),
@@ -984,6 +986,7 @@ module santolina_conv
     .fault_event       (fault_event),
     .apply_request     (apply_request),
     .apply_hold        (apply_hold),
+    .apply_transit     (apply_transit),
     .apply_block       (apply_block),
     .apply_depth       (apply_depth),
     .apply_acknowledge (apply_acknowledge),

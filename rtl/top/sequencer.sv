@@ -22,6 +22,7 @@ module sequencer
 
   input  logic                  apply_request,
   input  logic                  apply_hold,
+  input  logic                  apply_transit,
   input  logic [BLOCK_W-1:0]    apply_block,
   input  logic [SET_W-1:0]      apply_depth,
   output logic                  apply_acknowledge,
@@ -108,6 +109,7 @@ module sequencer
     .scan_en      (scan_en),
     .request      (apply_request),
     .hold         (apply_hold),
+    .transit      (apply_transit),
     .request_block(apply_block),
     .request_depth(apply_depth),
     .block        (block_q),

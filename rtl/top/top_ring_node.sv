@@ -26,6 +26,7 @@ module top_ring_node
 
   output logic               apply_request,
   output logic               apply_hold,
+  output logic               apply_transit,
   output logic [BLOCK_W-1:0] apply_block,
   output logic [SET_W-1:0]   apply_depth,
   input  logic               apply_acknowledge,
@@ -136,11 +137,14 @@ module top_ring_node
 
   assign in_transit = entry_apply | (transit_count_q > 5'd1);
 
+  // a cancel waits for every APPLY frame in the ring, whatever the command
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       apply_hold <= 1'b0;
+      apply_transit <= 1'b0;
     end else begin
       apply_hold <= pending_q & incomplete_q & in_transit;
+      apply_transit <= pending_q & in_transit;
     end
   end
 
