@@ -274,7 +274,7 @@ index 635f695..71f7310 100644
  
    assign acc_go = !restart & !apply_go & (phase_q == ACCUMULATE) & act_head_valid
 diff --git a/rtl/top/top_ring_node.sv b/rtl/top/top_ring_node.sv
-index 708eba4..979fe0b 100644
+index 708eba4..5846fd5 100644
 --- a/rtl/top/top_ring_node.sv
 +++ b/rtl/top/top_ring_node.sv
 @@ -25,6 +25,8 @@ module top_ring_node
@@ -309,7 +309,15 @@ index 708eba4..979fe0b 100644
    logic [RING_W-1:0]  frame_address_q;
    logic               write;
    logic               write_apply;
-@@ -82,6 +93,61 @@ module top_ring_node
+@@ -53,6 +64,7 @@ module top_ring_node
+   logic [7:0]         apply_low_q;
+   logic [7:0]         apply_high_q;
+   logic               pending_q;
++  logic               request_due_q;
+   logic [2:0]         outcome_q;
+   logic               refused_q;
+   logic               apply_acknowledge_sync;
+@@ -82,6 +94,59 @@ module top_ring_node
      entry_data <= ring_in_data;
    end
  
@@ -341,10 +349,8 @@ index 708eba4..979fe0b 100644
 +  // apply waits for, so such an apply is held off in the core until every
 +  // APPLY frame in the ring has passed this node, 13 cycles after its data
 +  // byte entered: the frame is then refused, and its locks serve the pending
-+  // apply. A frame in the ring as the apply becomes pending holds back the
-+  // request itself, so that the core cannot see the request before the hold.
-+  // The count covers the 13 cycles and a relock at tile 11 that lands up to
-+  // three cycles after the frame passed it.
++  // apply. the count covers the 13 cycles and a relock at tile 11 that lands
++  // up to three cycles after the frame passed it.
 +  always_ff @(posedge ring_clk) begin
 +    if (!ring_rst_n) begin
 +      transit_count_q <= '0;
@@ -371,7 +377,7 @@ index 708eba4..979fe0b 100644
    // frame position of the byte arriving from the last tile
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
-@@ -125,6 +191,7 @@ module top_ring_node
+@@ -125,6 +190,7 @@ module top_ring_node
    always_ff @(posedge ring_clk) begin
      if (is_command) begin
        frame_read_q <= node_in_data[RING_CMD_READ];
@@ -379,7 +385,7 @@ index 708eba4..979fe0b 100644
      end
    end
  
-@@ -170,13 +237,21 @@ module top_ring_node
+@@ -170,13 +236,21 @@ module top_ring_node
      end
    end
  
@@ -403,25 +409,30 @@ index 708eba4..979fe0b 100644
      end
    end
  
-@@ -244,9 +319,12 @@ module top_ring_node
+@@ -244,22 +318,30 @@ module top_ring_node
    // the result is stable while the acknowledge is high
    assign apply_done = apply_request & apply_acknowledge_sync;
  
 +  // a new command whose frame a locked tile dropped is incomplete: it waits
-+  // for another APPLY frame to lock that tile
++  // for another APPLY frame to lock that tile. the request rises a ring cycle
++  // after the hold can have, so that the core sees the hold first, and is not
++  // held back while frames travel, so that a core reset finds it and cancels
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
        pending_q <= 1'b0;
++      request_due_q <= 1'b0;
 +      incomplete_q <= 1'b0;
        apply_request <= 1'b0;
        outcome_q <= '0;
        refused_q <= 1'b0;
-@@ -255,11 +333,12 @@ module top_ring_node
+     end else begin
++      request_due_q <= pending_q;
+       if (apply_done) begin
          pending_q <= 1'b0;
          apply_request <= 1'b0;
          outcome_q <= apply_result;
 -      end else if (pending_q & !apply_acknowledge_sync) begin
-+      end else if (pending_q & !apply_acknowledge_sync & !(incomplete_q & in_transit)) begin
++      end else if (pending_q & request_due_q & !apply_acknowledge_sync) begin
          apply_request <= 1'b1;
        end
        if (write_apply & !pending_q) begin

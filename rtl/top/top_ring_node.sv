@@ -64,6 +64,7 @@ module top_ring_node
   logic [7:0]         apply_low_q;
   logic [7:0]         apply_high_q;
   logic               pending_q;
+  logic               request_due_q;
   logic [2:0]         outcome_q;
   logic               refused_q;
   logic               apply_acknowledge_sync;
@@ -121,10 +122,8 @@ module top_ring_node
   // apply waits for, so such an apply is held off in the core until every
   // APPLY frame in the ring has passed this node, 13 cycles after its data
   // byte entered: the frame is then refused, and its locks serve the pending
-  // apply. A frame in the ring as the apply becomes pending holds back the
-  // request itself, so that the core cannot see the request before the hold.
-  // The count covers the 13 cycles and a relock at tile 11 that lands up to
-  // three cycles after the frame passed it.
+  // apply. the count covers the 13 cycles and a relock at tile 11 that lands
+  // up to three cycles after the frame passed it.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       transit_count_q <= '0;
@@ -320,20 +319,24 @@ module top_ring_node
   assign apply_done = apply_request & apply_acknowledge_sync;
 
   // a new command whose frame a locked tile dropped is incomplete: it waits
-  // for another APPLY frame to lock that tile
+  // for another APPLY frame to lock that tile. the request rises a ring cycle
+  // after the hold can have, so that the core sees the hold first, and is not
+  // held back while frames travel, so that a core reset finds it and cancels
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       pending_q <= 1'b0;
+      request_due_q <= 1'b0;
       incomplete_q <= 1'b0;
       apply_request <= 1'b0;
       outcome_q <= '0;
       refused_q <= 1'b0;
     end else begin
+      request_due_q <= pending_q;
       if (apply_done) begin
         pending_q <= 1'b0;
         apply_request <= 1'b0;
         outcome_q <= apply_result;
-      end else if (pending_q & !apply_acknowledge_sync & !(incomplete_q & in_transit)) begin
+      end else if (pending_q & request_due_q & !apply_acknowledge_sync) begin
         apply_request <= 1'b1;
       end
       if (write_apply & !pending_q) begin
