@@ -1619,6 +1619,341 @@ module santolina_conv_tb;
     wait_drained(what, 8000);
   endtask
 
+  // core reset swept across an apply's take
+
+  localparam int SWEEP_IDLE = 0;
+  localparam int SWEEP_RUNNING = 1;
+  localparam int OUTCOME_KINDS = 6;
+  localparam int STATUS_BURST = 10;
+  localparam real RING_PERIOD_NS = 10.0;
+
+  string sweep_names[2] = '{"idle", "running"};
+  int    sweep_outcomes[OUTCOME_KINDS];
+  int    sweep_failures = 0;
+
+  // APPLY frames as the top's entry stage samples them
+  int         ring_in_position = 0;
+  logic [7:0] ring_in_command = '0;
+  longint     apply_entry_edge = -1;
+  bit         apply_written_on_entry = 0;
+
+  // the trial's core reset, at core edge reset_edge, or reset_offset edges
+  // after the next APPLY frame's address byte enters the ring when armed
+  bit     reset_on_apply = 0;
+  longint reset_offset = 0;
+  longint reset_edge = -1;
+  longint reset_release_edge = -1;
+  int     reset_hold = 35;
+
+  always @(posedge ring_clk) begin
+    if (ring_in_valid !== 1'b1) begin
+      ring_in_position = 0;
+    end else begin
+      if (ring_in_position == 0) ring_in_command = ring_in_data;
+      if (ring_in_position == 1 && ring_in_command == 8'(TOP_NODE) && ring_in_data == TOP_REG_APPLY) begin
+        apply_entry_edge = clk_edge;
+        if (reset_on_apply) begin
+          reset_edge = clk_edge + reset_offset;
+          reset_on_apply = 0;
+        end
+        if (apply_written_on_entry) begin
+          apply_written = 1;
+          apply_written_on_entry = 0;
+        end
+      end
+      ring_in_position = ring_in_position == 2 ? 0 : ring_in_position + 1;
+    end
+  end
+
+  // APPLY_STATUS as read frames bring it out of the ring, with the core edge
+  int         ring_out_position = 0;
+  logic [7:0] ring_out_command = '0;
+  logic [7:0] ring_out_address = '0;
+  bit         status_watch = 0;
+  longint     status_edges[$];
+  int         status_values[$];
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1 || ring_out_valid !== 1'b1) begin
+      ring_out_position = 0;
+    end else begin
+      if (ring_out_position == 0) ring_out_command = ring_out_data;
+      if (ring_out_position == 1) ring_out_address = ring_out_data;
+      if (ring_out_position == 2 && status_watch && ring_out_command == {4'hc, TOP_NODE} &&
+          ring_out_address == TOP_REG_APPLY_STATUS) begin
+        status_edges.push_back(clk_edge);
+        status_values.push_back(int'(ring_out_data));
+      end
+      ring_out_position = ring_out_position == 2 ? 0 : ring_out_position + 1;
+    end
+  end
+
+  // the last trial's blocks 0 and 1 must have left before the next reset,
+  // and its failures are reported in one line
+  string trial_what = "";
+  string trial_seen = "";
+  int    trial_errors = 0;
+
+  function automatic void close_trial();
+    if (trial_what == "") return;
+    if (!(engine.drained() && engine.rejects_complete()))
+      trial_seen = $sformatf("%s only %0d of blocks 0 and 1 left;", trial_seen, engine.out_block);
+    if (errors != trial_errors) trial_seen = {trial_seen, " blocks 0 and 1 failed their checks;"};
+    if (trial_seen != "") begin
+      sweep_failures++;
+      fail({trial_what, ":", trial_seen.substr(0, trial_seen.len() - 2)});
+    end
+    trial_what = "";
+  endfunction
+
+  task automatic finish_trial();
+    if (trial_what == "") return;
+    wait_drained(trial_what, 4000);
+    close_trial();
+  endtask
+
+  // asserted at a random point of the cycle after the given edge
+  initial begin
+    forever begin
+      wait (reset_edge >= 0);
+      if (clk_edge >= reset_edge)
+        fail($sformatf("sweep reset due at core edge %0d, placed only at %0d", reset_edge, clk_edge));
+      while (clk_edge < reset_edge) @(posedge clk);
+      #((clk_low + clk_high) * $urandom_range(90, 10) / 100.0);
+      close_trial();
+      rst_n = 1'b0;
+      core_reset_edges = 0;
+      forget_core_state();
+      #0.01;
+      check_core_outputs_low("sweep reset asserted");
+      repeat (reset_hold) @(posedge clk);
+      #(clk_high * 0.5);
+      rst_n = 1'b1;
+      reset_release_edge = clk_edge;
+      reset_edge = -1;
+    end
+  end
+
+  function automatic longint ring_to_core(real cycles);
+    return longint'(cycles * RING_PERIOD_NS / period_ns);
+  endfunction
+
+  // taken, late, cancelled, none, several, still pending
+  function automatic int outcome_kind(int status);
+    if (status < 0 || status[0]) return 5;
+    case (status[3:1])
+      3'b001: return 0;
+      3'b010: return 1;
+      3'b100: return 2;
+      3'b000: return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  // a new zero point for a random channel of the tile, in the layer and as a ring write
+  function automatic ring_frame_t zero_point_write(layer_setting layer, int tile);
+    int channel;
+    int zero;
+    channel = TILE_CHANNELS * tile + $urandom_range(TILE_CHANNELS - 1);
+    do zero = random_signed(-40, 40); while (zero == layer.channel[channel].zero);
+    layer.channel[channel].zero = zero;
+    return ring_frame(0, tile, 8 * (channel % TILE_CHANNELS) + TILE_REG_ZERO, zero & 8'hff);
+  endfunction
+
+  function automatic bit ended_after_reset();
+    if (status_values.size() == 0) return 0;
+    return status_edges[$] > reset_release_edge && !status_values[$][0];
+  endfunction
+
+  // one apply without a reset, with reads of APPLY_STATUS back to back
+  // behind it, widens the span from the last read that saw it pending to the
+  // first that saw it ended, in core edges from the sweep's reference
+  task automatic sweep_measure(int sweep, int delay, ref longint last_pending, ref longint first_ended);
+    ring_frame_t frames[$];
+    int gaps[$];
+    int values[$];
+    longint reference;
+    int next;
+    bit ended;
+    next = blocks.size();
+    status_edges.delete();
+    status_values.delete();
+
+    // in the running sweep block N's beats come with gaps, so that its last
+    // beat is taken after the reads have entered the ring
+    if (sweep == SWEEP_IDLE) begin
+      frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY_LO, next & 8'hff));
+      gaps.push_back(0);
+      frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+      gaps.push_back(delay);
+    end else begin
+      write_apply_block(next + 1);
+      ring_write(TOP_NODE, TOP_REG_APPLY, $urandom_range(255));
+      act_gap_percent = 100;
+      act_gap_max = 20;
+      void'(add_blocks(1));
+      repeat (delay) @(posedge ring_clk);
+    end
+    for (int i = 0; i < STATUS_BURST; i++) begin
+      frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_APPLY_STATUS, 0));
+      gaps.push_back(0);
+    end
+    gaps[gaps.size() - 1] = 1;
+    ring_sequence(frames, gaps, values);
+    act_gap_percent = 0;
+    act_gap_max = 1;
+
+    reference = sweep == SWEEP_IDLE ? apply_entry_edge : blocks[next].last_activation_edge;
+    ended = 0;
+    foreach (status_values[i]) begin
+      if (ended) break;
+      ended = !status_values[i][0];
+      if (!ended && status_edges[i] - reference > last_pending) last_pending = status_edges[i] - reference;
+      if (ended && (first_ended < 0 || status_edges[i] - reference < first_ended))
+        first_ended = status_edges[i] - reference;
+    end
+    if (!ended || reference < 0 || status_values[$] != 8'h02)
+      fail($sformatf("reset sweep %s: apply without a reset not seen to end taken (%0d reads, last %02h)",
+                     sweep_names[sweep], status_values.size(), status_values.size() != 0 ? status_values[$] : -1));
+    wait_drained({"reset sweep ", sweep_names[sweep], ", apply without a reset"}, 4000);
+  endtask
+
+  // an apply with a core reset "offset" core cycles after the sweep's
+  // reference, the checks that follow, and blocks 0 and 1 with new staged
+  // values, whose results are checked as they leave during the next trial
+  task automatic sweep_trial(int sweep, int offset);
+    ring_frame_t frames[$];
+    int gaps[$];
+    int values[$];
+    int tiles[2];
+    int status;
+    int tries;
+    int kind;
+    int next;
+    bit clear[TILES];
+    longint deadline;
+    longint lead;
+    string what;
+    string seen;
+    what = $sformatf("reset sweep %s, offset %0d", sweep_names[sweep], offset);
+    if (sweep == SWEEP_RUNNING) what = {what, offset % 2 ? ", blocks N to N + 2 sent" : ", block N alone"};
+    seen = "";
+    reset_hold = $urandom_range(37, 33);
+    foreach (clear[t]) clear[t] = 0;
+    status_edges.delete();
+    status_values.delete();
+
+    // one staged zero point, then the apply
+    next = blocks.size();
+    frames.push_back(zero_point_write(staged_layer, $urandom_range(TILES - 1)));
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY_LO, sweep == SWEEP_IDLE ? next : next + 1));
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+    if (sweep == SWEEP_IDLE) begin
+      // the APPLY frame reaches the core well after block 1, whose first
+      // result has left, has no more to send. A read of APPLY_STATUS follows
+      // it, spaced to pass the top's node a few cycles after the reset ends.
+      deadline = clk_edge + 4000;
+      while (trial_what != "" && first_beat_edge.size() < 2 && clk_edge < deadline) @(posedge clk);
+      frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_APPLY_STATUS, 0));
+      gaps = '{0, 0, 0, 1};
+      gaps[2] = int'($ceil(real'(offset + reset_hold) * period_ns / RING_PERIOD_NS)) - 13;
+      if (gaps[2] < 0) gaps[2] = 0;
+      reset_offset = offset;
+      reset_on_apply = 1;
+      ring_sequence(frames, gaps, values);
+      current_layer = staged_layer.copy();
+    end else begin
+      // the apply waits for block N, so it is written while the last trial's blocks leave
+      ring_writes(frames);
+      finish_trial();
+      void'(add_blocks(1));
+      current_layer = staged_layer.copy();
+      if (offset % 2) void'(add_blocks(2));
+      deadline = clk_edge + 4000;
+      while (blocks[next].last_activation_edge < 0 && clk_edge < deadline) @(posedge clk);
+      if (blocks[next].last_activation_edge < 0) begin
+        fail({what, ": the last beat of block N was not taken"});
+        reset_edge = clk_edge + 2;
+      end else begin
+        reset_edge = blocks[next].last_activation_edge + offset;
+      end
+      lead = reset_edge + reset_hold - ring_to_core(13);
+      while (clk_edge < lead) @(posedge clk);
+      ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, status);
+    end
+
+    // the apply ends with one outcome once the core is out of reset
+    wait (reset_edge < 0 && !reset_on_apply);
+    tries = 1;
+    while (!ended_after_reset() && tries < 40) begin
+      ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, status);
+      tries++;
+    end
+    status = status_values.size() != 0 ? status_values[$] : -1;
+    kind = outcome_kind(status);
+    sweep_outcomes[kind]++;
+    if (kind > 2) seen = $sformatf(" APPLY_STATUS %02h after %0d reads;", status, tries);
+
+    // staged writes to two tiles, every tile's lock and dropped-write bits,
+    // the apply for block 0, the values read back and, once the apply has had
+    // time to end, APPLY_STATUS. Blocks 0 and 1 wait at the sources meanwhile.
+    frames.delete();
+    gaps.delete();
+    tiles[0] = $urandom_range(TILES - 1);
+    tiles[1] = (tiles[0] + $urandom_range(TILES - 1, 1)) % TILES;
+    foreach (tiles[i]) frames.push_back(zero_point_write(staged_layer, tiles[i]));
+    for (int t = 0; t < TILES; t++) frames.push_back(ring_frame(1, t, TILE_REG_STATUS, 0));
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY_LO, 0));
+    frames.push_back(ring_frame(0, TOP_NODE, TOP_REG_APPLY, $urandom_range(255)));
+    foreach (tiles[i]) frames.push_back(ring_frame(1, tiles[i], frames[i].address, 0));
+    frames.push_back(ring_frame(1, TOP_NODE, TOP_REG_APPLY_STATUS, 0));
+    foreach (frames[i]) gaps.push_back(0);
+    gaps[frames.size() - 2] = 2;
+    gaps[frames.size() - 1] = 1;
+    current_layer = staged_layer.copy();
+    apply_written_on_entry = 1;
+    void'(add_blocks(2));
+    ring_sequence(frames, gaps, values);
+    for (int t = 0; t < TILES; t++) begin
+      if (values[2 + t] != 0) seen = $sformatf("%s tile %0d STATUS %02h;", seen, t, values[2 + t]);
+      if (values[2 + t] > 0 && values[2 + t][1]) clear[t] = 1;
+    end
+
+    // a dropped write is reported once: the model takes the value read back,
+    // which reaches blocks 0 and 1 before their first results leave
+    foreach (tiles[i]) begin
+      int read;
+      int channel;
+      read = values[4 + TILES + i];
+      channel = TILE_CHANNELS * tiles[i] + frames[i].address / 8;
+      if (read != int'(frames[i].data)) begin
+        seen = $sformatf("%s tile %0d ZERO of channel %0d read %02h after a write of %02h;", seen, tiles[i], channel,
+                         read, frames[i].data);
+        if (read >= 0) begin
+          staged_layer.channel[channel].zero = int'($signed(8'(read)));
+          for (int b = blocks.size() - 2; b < blocks.size(); b++)
+            blocks[b].record.params[channel].zero = staged_layer.channel[channel].zero;
+        end
+      end
+    end
+    current_layer = staged_layer.copy();
+
+    status = values[$];
+    tries = 1;
+    while (status >= 0 && status[0] && tries < 40) begin
+      ring_read(TOP_NODE, TOP_REG_APPLY_STATUS, status);
+      tries++;
+    end
+    if (status != 8'h02) seen = $sformatf("%s apply for block 0 ended with APPLY_STATUS %02h;", seen, status);
+    frames.delete();
+    foreach (clear[t])
+      if (clear[t]) frames.push_back(ring_frame(0, t, TILE_REG_STATUS, 0));
+    if (frames.size() != 0) ring_writes(frames);
+    trial_what = what;
+    trial_seen = seen;
+    trial_errors = errors;
+  endtask
+
   function automatic longint block_interval(int first, int last);
     longint worst;
     worst = 0;
@@ -2258,6 +2593,60 @@ module santolina_conv_tb;
     if (in_flight_rounds == 0) fail("no round had X's command wait for tile 0 with A3 in the ring");
   endtask
 
+  // the take does not show at the ports, so each sweep starts 56 core
+  // cycles, a little over five ring cycles, before the last read without a
+  // reset that saw the apply pending, though not before the APPLY frame
+  // reaches the top's node, and ends 5 core cycles after the first read that
+  // saw it ended
+  task automatic test_reset_sweep(int sweep);
+    layer_setting layer;
+    longint last_pending;
+    longint first_ended;
+    longint decode;
+    int first;
+    int last;
+    string reference;
+    out_mode = OUT_ALWAYS;
+    layer = current_layer.copy();
+    layer.depth = 8;
+    stage_layer(layer);
+    ring_write(TOP_NODE, TOP_REG_APPLY_STATUS, 0);
+    apply_now(blocks.size(), APPLY_TAKEN, {"reset sweep ", sweep_names[sweep], ", depth 8"});
+    current_layer = layer.copy();
+
+    // the apply's end without a reset, measured in rounds at shifted ring phases
+    status_watch = 1;
+    last_pending = -1;
+    first_ended = -1;
+    for (int round = 0; round < (sweep == SWEEP_IDLE ? 3 : 6); round++)
+      sweep_measure(sweep, round % 3, last_pending, first_ended);
+    if (last_pending < 0 || first_ended < 0) begin
+      fail($sformatf("reset sweep %s: no read without a reset saw the apply pending", sweep_names[sweep]));
+      status_watch = 0;
+      return;
+    end
+
+    // the APPLY frame's data byte reaches the top's node 14 ring cycles after its address byte entered
+    decode = ring_to_core(14);
+    first = int'(last_pending) - 56;
+    if (sweep == SWEEP_IDLE && first < decode) first = int'(decode);
+    last = int'(first_ended) + 5;
+    reference = sweep == SWEEP_IDLE ? "the APPLY frame's address byte entered the ring" : "the last beat of block N";
+    note({$sformatf("reset sweep %s: without a reset APPLY_STATUS came out pending %0d and ended %0d core cycles ",
+                    sweep_names[sweep], last_pending, first_ended),
+          $sformatf("after %s; offsets %0d to %0d", reference, first, last)});
+
+    foreach (sweep_outcomes[k]) sweep_outcomes[k] = 0;
+    sweep_failures = 0;
+    for (int offset = first; offset <= last && !finished; offset++) sweep_trial(sweep, offset);
+    finish_trial();
+    status_watch = 0;
+    note({$sformatf("reset sweep %s: %0d trials, %0d taken, %0d late, %0d cancelled, ", sweep_names[sweep],
+                    last - first + 1, sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]),
+          $sformatf("%0d with no outcome, %0d with several, %0d still pending; %0d failed", sweep_outcomes[3],
+                    sweep_outcomes[4], sweep_outcomes[5], sweep_failures)});
+  endtask
+
   // a value in every staged register that differs from its neighbours' in the
   // same tile, so that a decode that reads one register for another shows
   task automatic staged_pattern_check();
@@ -2333,6 +2722,7 @@ module santolina_conv_tb;
     wait (run_started);
     if (test_name == "workload") begin
       test_workload();
+      test_reset_sweep(SWEEP_IDLE);
       run_ended = 1;
     end
   end
