@@ -2739,6 +2739,7 @@ module santolina_conv_tb;
     wait (run_started);
     if (test_name == "checksum") begin
       test_checksum();
+      test_reset_sweep(SWEEP_RUNNING);
       run_ended = 1;
     end
   end
