@@ -323,9 +323,11 @@ As the ``APPLY`` frame passes each tile, the tile locks its staged registers. A 
 
 - taken: the engine holds back block B's first activation beat until block B - 1 has committed, then every tile copies its staged registers into its active ones at once, and the top switches K. Block B and every later block, and any replay of them, use the new values.
 - late: block B had already started when the command reached the core side, or B lies 32,768 or more blocks ahead. Nothing changes.
-- cancelled: the core was in reset, or came out of reset with the command pending. A core reset cancels the command whatever the tiles' locks, and nothing changes. The outcome is set once the core has left reset; while ``rst_n`` is low bit 0 stays high.
+- cancelled: the command reached the core while the core was in reset. That is so for a command that became pending at least three ring cycles before ``rst_n`` rose, and never for one that became pending after it rose. A core reset cancels the command whatever the tiles' locks, and nothing changes, unless the core had already taken the command or found it late before the reset. The outcome is set once the core has left reset, and while ``rst_n`` is low bit 0 stays high.
 
-In every case the tiles unlock, with one exception after a core reset (Requests that meet). Bit 0 falls once the outcome is set. An apply therefore never lands between a block and its replay.
+In every case the tiles unlock, whenever a core reset comes. Bit 0 falls once the outcome is set. An apply therefore never lands between a block and its replay.
+
+A core reset does not undo the take, or the unlock of a late command, once the core has sent it to the tiles. Every tile still receives it, and the apply ends taken or late, so bit 0 can fall while ``rst_n`` is low. The reset clears the active parameters all the same, and the host writes an apply for block 0 as after any core reset.
 
 Every tile unlocks in the ring cycle in which bit 0 falls or in the next one, and its lock handshake with the core ends two or three ring cycles after that. A host that reads bit 0 low before it writes ``APPLY`` again sends a frame that reaches tile 0 later still. A frame sent sooner meets the ending apply in one of three ways, according to where it is when bit 0 falls and the tiles unlock:
 
@@ -421,9 +423,9 @@ Requests that meet
    * - ring reset while an apply is pending
      - the command is dropped with its outcome, and the core keeps its active values; if the core had already taken it, the new values stay in force; a ring reset within three core cycles of an apply with take can leave a tile with partly reset values, so the host applies again after a ring reset
    * - core reset while an apply is pending
-     - cancelled, whatever the tiles' locks. The outcome is set once the core has left reset, and every tile unlocks. A tile that the apply's frame passed in the two or three ring cycles after the tile unlocked from the previous apply locks only once its handshake has ended, so a core reset that ends in that time can cancel the apply before the tile locks. That tile then stays locked with no apply pending (``STATUS`` bit 0 reads 1), drops staged writes, which set bit 1, and unlocks when the next apply ends
-   * - core reset within a few core cycles after the core has acknowledged an apply operation
-     - the apply ends with the core's outcome, and bit 0 can fall while ``rst_n`` is low. The reset can clear the tiles' acknowledges before their ring side has seen them, and those tiles then stay locked with no apply pending, drop staged writes, which set ``STATUS`` bit 1, and unlock when the next apply ends
+     - cancelled, whatever the tiles' locks, unless the core has already sent the take or the unlock (next row). The cancel waits until every ``APPLY`` frame in the ring has passed every tile and its relocks have landed (17 ring cycles from the entry of its data byte), so a tile that a frame passed in the two or three ring cycles after the tile unlocked from the previous apply has locked again by then. The outcome is set once the core has left reset, and every tile unlocks
+   * - core reset at any point after the core has sent an apply's take, or a late command's unlock, to the tiles
+     - the reset does not stop it: every tile receives it and unlocks, and the apply ends taken or late, so bit 0 can fall while ``rst_n`` is low. The reset clears the active parameters, and block 0 uses the values of the apply for block 0 that the host writes after the reset
    * - injection register written while armed
      - dropped, including a write to ``INJ_BIT`` that would select another step
    * - ``INJ_ARM`` written with bit 0 set while armed

@@ -245,13 +245,16 @@ Parameters and the apply command are described in the interface document. On the
 - The top synchronizes the apply request once and latches the block index and depth with it.
 - The command is late if (B - N) mod 2^16 is 2^15 or more, where N is the next block that has never started. An apply for N itself is not late. A late command ends as the unlock below states.
 - Otherwise the sequencer waits until block B is next. It holds B's first accumulate until block B - 1 has committed and every tile shows ``res_staged``, then issues an apply operation with take to all tiles and switches K.
-- A late command still sends an apply operation without take once every tile shows ``res_staged``, so that the tiles unlock. A cancelled command sends it as soon as no hold is up, and a tile that is not locked ignores it.
+- A late command still sends an apply operation without take once every tile shows ``res_staged``, so that the tiles unlock. A cancelled command sends it once no hold is up and no ``APPLY`` frame is timed (below), and a tile that is not locked ignores it.
 - A tile's ``res_staged`` is high while its lock is seen and its last apply operation is not yet acknowledged, so it falls one core cycle after the operation reaches the tile, before the top's own acknowledge rises. A request that follows therefore never sees the previous apply's levels.
 - After a core reset the engine is not configured, and both input streams stay stopped until an apply for block 0 is taken. A request that is already present when the core comes out of reset is cancelled.
+- The top's acknowledge and result, the valid bit of an apply operation in the distribution stages and at the tile's input, each tile's lock acknowledge, and every synchronizer of the handshake have no core reset. The ring side ends an apply on the top's acknowledge and then reads the result, and each tile's ring side unlocks on its own tile's acknowledge, so a reset that cleared any of them after the top had acknowledged would end the apply with no outcome or leave tiles locked. The top's acknowledge rises at the edge that loads the operation into the sequencer's issue register, and both are gated by the same staged core reset, so an operation leaves exactly when the acknowledge rises. Each acknowledge falls once its request has fallen, and the core takes a request only while its own acknowledge is low, so a request still up after a reset that followed the acknowledge is not cancelled. An operation that has left the sequencer therefore reaches every tile, whose parameters the reset still clears.
 
 Each tile qualifies its copy with its own synchronized lock level, which the ``APPLY`` frame sets as it passes. Since that frame passes every tile before the top's node decodes it, every tile's lock is set at least one ring cycle before the top's request, unless the frame passed a tile while that tile was still locked for the previous apply. Such a tile stays unlocked, and the new command waits for it until another ``APPLY`` frame locks it (interface document, Parameters).
 
-The top's node tells this case from the frame itself. A tile that is locked and has not yet had its lock acknowledged sets bit 5 of the command byte of every frame to the top's node that passes it, and the top's node clears the bit before the frame leaves the ring. A new command whose frame arrives with bit 5 set waits for tiles that are still unlocked. The ring's entry stage times every ``APPLY`` frame for 17 ring cycles from the cycle in which its data byte enters: 13 cycles to reach the top's node, and a relock at tile 11 that lands up to three cycles after the frame passed it. While a waiting command is pending and any ``APPLY`` frame is timed, the hold is high, and such a command raises its request only once no frame is timed, so that a frame already in the ring as the command becomes pending is covered too. The hold reaches the core through a two-flop synchronizer, and while it is high the sequencer neither takes nor unlocks. A synchronizer is enough because a frame that enters once the request is up locks its first tile a ring cycle after it enters, and that lock reaches the core's ``res_staged`` several core cycles after that, so the core sees the hold first. The pending command therefore cannot end before the frame has reached the top's node, and the frame is refused.
+The top's node tells this case from the frame itself. A tile that is locked and has not yet had its lock acknowledged sets bit 5 of the command byte of every frame to the top's node that passes it, and the top's node clears the bit before the frame leaves the ring. A new command whose frame arrives with bit 5 set waits for tiles that are still unlocked. The ring's entry stage times every ``APPLY`` frame for 17 ring cycles from the cycle in which its data byte enters: 13 cycles to reach the top's node, and a relock at tile 11 that lands up to three cycles after the frame passed it. While a waiting command is pending and any ``APPLY`` frame is timed, the hold is high. The hold reaches the core through a two-flop synchronizer, and while it is high the sequencer neither takes nor unlocks. Every command raises its request one ring cycle after the hold can have risen for it, so that the core sees the hold first when a frame is already in the ring as the command becomes pending. A synchronizer is enough for a frame that enters once the request is up, because that frame locks its first tile a ring cycle after it enters, and the lock reaches the core's ``res_staged`` several core cycles after that. The pending command therefore cannot end before the frame has reached the top's node, and the frame is refused.
+
+A cancel sends its unlock without waiting for every tile's ``res_staged``, so that it never waits for another frame, and a tile that a frame passed in the two or three ring cycles after it unlocked from the previous apply relocks only when its handshake has ended. A second level, high while any command is pending and any ``APPLY`` frame is timed, crosses to the core in the same way, and a cancel waits while it is high, so that every such relock has landed before its unlock.
 
 Error events cross from the core to the ring as a request that the ring side acknowledges (four-phase). The core counts events still waiting. The ring side counts a rising edge of its synchronized request, and its edge detector follows the synchronizer during a ring reset, so a reset of either domain alone adds no count.
 
