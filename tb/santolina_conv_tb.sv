@@ -2718,11 +2718,11 @@ module santolina_conv_tb;
   bit run_ended = 0;
 
   // a process for each test keeps every generated function small enough to build quickly
+  // the workload run's activity gives the sign-off power, so it runs nothing else
   initial begin
     wait (run_started);
     if (test_name == "workload") begin
       test_workload();
-      test_reset_sweep(SWEEP_IDLE);
       run_ended = 1;
     end
   end
@@ -2756,6 +2756,7 @@ module santolina_conv_tb;
     wait (run_started);
     if (test_name == "shift") begin
       test_step(1);
+      test_reset_sweep(SWEEP_IDLE);
       run_ended = 1;
     end
   end
