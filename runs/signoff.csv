@@ -130,37 +130,37 @@ conv_tile-1.6,bench_block_cycles_k8,154
 conv_tile-1.6,bench_depth,576
 conv_tile-1.6,bench_slots,18
 conv_tile-1.6,bench_verdict_cycles,26
-conv_tile-1.6,cell_area_um2,3452.38
+conv_tile-1.6,cell_area_um2,3444.28
 conv_tile-1.6,core_area_um2,6387.21
 conv_tile-1.6,die_area_um2,6737.13
 conv_tile-1.6,excepted_endpoints,572
 conv_tile-1.6,exceptions,12
-conv_tile-1.6,hold_slack_ns,0.009082
+conv_tile-1.6,hold_slack_ns,0.009919
 conv_tile-1.6,max_delays_ns,10.943
 conv_tile-1.6,period_ns,0.943
-conv_tile-1.6,power_mw,4.32647
-conv_tile-1.6,setup_slack_ns,0.02946
-conv_tile-1.6,synth_cells,16494
+conv_tile-1.6,power_mw,4.3408
+conv_tile-1.6,setup_slack_ns,0.026969
+conv_tile-1.6,synth_cells,16387
 conv_tile-1.6,timed_endpoints,20846
-conv_tile-1.6,wire_length_um,112302
+conv_tile-1.6,wire_length_um,112272
 conv_tile-1.6-1150,bench_block_cycles,1386
 conv_tile-1.6-1150,bench_block_cycles_k8,154
 conv_tile-1.6-1150,bench_depth,576
 conv_tile-1.6-1150,bench_slots,18
 conv_tile-1.6-1150,bench_verdict_cycles,26
-conv_tile-1.6-1150,cell_area_um2,3484.26
+conv_tile-1.6-1150,cell_area_um2,3498.57
 conv_tile-1.6-1150,core_area_um2,6387.21
 conv_tile-1.6-1150,die_area_um2,6737.13
 conv_tile-1.6-1150,excepted_endpoints,572
 conv_tile-1.6-1150,exceptions,12
-conv_tile-1.6-1150,hold_slack_ns,0.006177
+conv_tile-1.6-1150,hold_slack_ns,0.009917
 conv_tile-1.6-1150,max_delays_ns,10.8695
 conv_tile-1.6-1150,period_ns,0.8695
-conv_tile-1.6-1150,power_mw,4.5998
-conv_tile-1.6-1150,setup_slack_ns,0.033787
-conv_tile-1.6-1150,synth_cells,16841
+conv_tile-1.6-1150,power_mw,4.5934
+conv_tile-1.6-1150,setup_slack_ns,0.030251
+conv_tile-1.6-1150,synth_cells,16933
 conv_tile-1.6-1150,timed_endpoints,20846
-conv_tile-1.6-1150,wire_length_um,114522
+conv_tile-1.6-1150,wire_length_um,111253
 conv_tile-1150,bench_block_cycles,1386
 conv_tile-1150,bench_block_cycles_k8,154
 conv_tile-1150,bench_depth,576
@@ -325,40 +325,40 @@ santolina_conv-1.6,bench_depth,576
 santolina_conv-1.6,bench_slots,18
 santolina_conv-1.6,bench_verdict_cycles,26
 santolina_conv-1.6,block_cycles_over_bound,-9
-santolina_conv-1.6,cell_area_um2,5071.07
+santolina_conv-1.6,cell_area_um2,5010.84
 santolina_conv-1.6,core_area_um2,148657
 santolina_conv-1.6,die_area_um2,149490
-santolina_conv-1.6,excepted_endpoints,594
+santolina_conv-1.6,excepted_endpoints,598
 santolina_conv-1.6,exceptions,18
-santolina_conv-1.6,hold_slack_ns,0.010023
+santolina_conv-1.6,hold_slack_ns,0.010296
 santolina_conv-1.6,max_delays_ns,10.943
 santolina_conv-1.6,period_ns,0.943
-santolina_conv-1.6,power_mw,65.2879
-santolina_conv-1.6,setup_slack_ns,0.127156
-santolina_conv-1.6,synth_cells,19017
-santolina_conv-1.6,timed_endpoints,41511
+santolina_conv-1.6,power_mw,65.3295
+santolina_conv-1.6,setup_slack_ns,0.135888
+santolina_conv-1.6,synth_cells,19029
+santolina_conv-1.6,timed_endpoints,41517
 santolina_conv-1.6,verdict_cycles_over_bound,-1
-santolina_conv-1.6,wire_length_um,777681
+santolina_conv-1.6,wire_length_um,778707
 santolina_conv-1.6-1150,bench_block_cycles,1386
 santolina_conv-1.6-1150,bench_block_cycles_k8,154
 santolina_conv-1.6-1150,bench_depth,576
 santolina_conv-1.6-1150,bench_slots,18
 santolina_conv-1.6-1150,bench_verdict_cycles,26
 santolina_conv-1.6-1150,block_cycles_over_bound,-9
-santolina_conv-1.6-1150,cell_area_um2,5002.18
+santolina_conv-1.6-1150,cell_area_um2,5122.55
 santolina_conv-1.6-1150,core_area_um2,148657
 santolina_conv-1.6-1150,die_area_um2,149490
-santolina_conv-1.6-1150,excepted_endpoints,594
+santolina_conv-1.6-1150,excepted_endpoints,598
 santolina_conv-1.6-1150,exceptions,18
-santolina_conv-1.6-1150,hold_slack_ns,0.003373
+santolina_conv-1.6-1150,hold_slack_ns,0.010747
 santolina_conv-1.6-1150,max_delays_ns,10.8695
 santolina_conv-1.6-1150,period_ns,0.8695
-santolina_conv-1.6-1150,power_mw,69.4494
-santolina_conv-1.6-1150,setup_slack_ns,0.064444
-santolina_conv-1.6-1150,synth_cells,19021
-santolina_conv-1.6-1150,timed_endpoints,41535
+santolina_conv-1.6-1150,power_mw,69.3756
+santolina_conv-1.6-1150,setup_slack_ns,0.054156
+santolina_conv-1.6-1150,synth_cells,19051
+santolina_conv-1.6-1150,timed_endpoints,41553
 santolina_conv-1.6-1150,verdict_cycles_over_bound,-1
-santolina_conv-1.6-1150,wire_length_um,778048
+santolina_conv-1.6-1150,wire_length_um,783219
 santolina_conv-1150,bench_block_cycles,1386
 santolina_conv-1150,bench_block_cycles_k8,154
 santolina_conv-1150,bench_depth,576
