@@ -218,7 +218,7 @@ The repair of the apply command in release 1.6 (how an ``APPLY`` frame that meet
      - The core acknowledges an apply one core cycle after its operation and the tiles a few cycles later. A core reset in between can clear the tiles' acknowledges and the operation in flight while the ring has already seen the top's, so the apply ends with the core's outcome, bit 0 can fall while ``rst_n`` is low, and every tile stays locked with no apply pending. A reset in the two ring cycles after the ring has taken the acknowledge also clears the result before the ring reads it, and the apply ends with ``APPLY_STATUS`` 00.
      - high
      - The core's acknowledge and result, the operation's valid bit in the distribution stages and at the tile's input, and the tiles' lock acknowledges have no core reset, so the operation reaches every tile, every tile unlocks, and the apply ends taken or late with its result (commit b2b7abe).
-     - ``workload`` and ``checksum`` (a core reset swept one core cycle at a time across the take, idle and at a block boundary)
+     - ``shift`` and ``checksum`` (a core reset swept one core cycle at a time across the take, idle and at a block boundary)
    * - A4
      - If ``res_staged`` stayed high after a tile's acknowledge until its lock cleared, a command that becomes pending as the previous one ends could see the previous levels and take with no tile copying.
      - none
@@ -248,7 +248,7 @@ The repair of a core reset during an apply (commit b2b7abe) was reviewed against
      - The specification gave every flop but the reset synchronizers a synchronous reset. With the tile's lock synchronizer reset, a take that reaches the tile in the edge before the tile's reset acts raises its lock acknowledge for one core cycle only, the ring side misses it about nine times in ten, and the apply ends taken with every tile locked.
      - high, on the documents
      - Not a fault of the design: the two-flop synchronizers have no reset, so the tile's acknowledge follows a lock level that the reset cannot touch. The specification now names them among the handshake's flops without a core reset.
-     - ``workload`` and ``checksum`` (a core reset swept one core cycle at a time across the take, idle and at a block boundary)
+     - ``shift`` and ``checksum`` (a core reset swept one core cycle at a time across the take, idle and at a block boundary)
    * - B2
      - A command that waits for tiles held its request back while any ``APPLY`` frame was timed. A core reset that ended in that time let the core leave reset before it saw the request, so the command was evaluated, not cancelled, and an apply for block 600 waited for a block that never starts, with bit 0 high and both streams stopped.
      - medium
@@ -258,7 +258,7 @@ The repair of a core reset during an apply (commit b2b7abe) was reviewed against
      - A take is sent and the core is reset a few core cycles later. The ring's request is still up when the core leaves reset, and a request that is present then is cancelled, so the result is overwritten with cancelled although the take was sent.
      - low
      - Not a fault of the design: the core takes a request only while its own acknowledge is low, and the acknowledge has no core reset, so the request is answered taken. The specification now says so.
-     - ``workload`` and ``checksum`` (a core reset swept one core cycle at a time across the take, idle and at a block boundary)
+     - ``shift`` and ``checksum`` (a core reset swept one core cycle at a time across the take, idle and at a block boundary)
    * - B4
      - The documents said that the acknowledge rises only while "the reset" is high without naming which, and that a cancel waits until no ``APPLY`` frame is "in the ring", although a relock at tile 11 lands one or two cycles after a frame leaves the ring.
      - low

@@ -4,9 +4,9 @@ Release notes
 Release 1.6
 -----------
 
-Release 1.6 repairs the register ring's apply command at both levels and lays out both grades again. An ``APPLY`` frame written without waiting for ``APPLY_STATUS`` bit 0 that passes tiles still locked for the previous apply still makes a command that waits for another ``APPLY`` frame to lock them, but that frame is now always refused, since the command is held while any ``APPLY`` frame is in the ring, and a core reset cancels a pending command whatever the tiles' locks (interface, Parameters; run record Apply command of release 1.6). Before, the locking frame often started a new command that waited for good, a late command did the same, and after a core reset both streams could stay stopped. Ports, frames, registers and the hand-off constraints are release 1.5's, and release 1.1's outline, pins and pin order hold at both levels. The flow now extracts the routed wires of its last repair, final report and views as sign-off extracts them (run record Extraction of release 1.6), and the tiles' scan ports are held to 70% of the period in functional mode, with the ring's chain 11 at 4.0 ns.
+Release 1.6 repairs the register ring's apply command at both levels and lays out both grades again. An ``APPLY`` frame written without waiting for ``APPLY_STATUS`` bit 0 that passes tiles still locked for the previous apply still makes a command that waits for another ``APPLY`` frame to lock them, but that frame is now always refused, since the command is held while any ``APPLY`` frame is in the ring, and a core reset cancels a pending command whatever the tiles' locks (interface, Parameters; run record Apply command of release 1.6). Before, the locking frame often started a new command that waited for good, a late command did the same, and after a core reset both streams could stay stopped. A core reset just after the engine has taken an apply now leaves the apply taken, with every tile unlocked; before, it could end the apply with no outcome, or with every tile left locked and the host's staged writes for block 0 dropped (run record Core reset during an apply). Ports, frames, registers and the hand-off constraints are release 1.5's, and release 1.1's outline, pins and pin order hold at both levels. The flow now extracts the routed wires of its last repair, final report and views as sign-off extracts them (run record Extraction of release 1.6), and the tiles' scan ports are held to 70% of the period in functional mode, with the ring's chain 11 at 4.0 ns.
 
-Release 1.6 has not had its release run. Its layouts were signed off in ``record-1.6`` at commit 2f5edfa (sources of commit 23938fe), with the misses that signoff/pending lists: the 1.06 GHz tile's 297 hold cells against 147, and the 1.15 GHz top's hold of +3.4 ps against its goal of +9.8 ps at sign-off and the +8.0 ps asked of its flat timing.
+Release 1.6 has not had its release run. Its layouts, made again with the core reset repair, were signed off in ``record-1.6c`` (RTL of commit ac2ef56, configurations and bench of commit 2e5abc9), with one miss that signoff/pending lists: the 1.06 GHz tile's 158 hold cells against 147. The first layouts of release 1.6 (``record-1.6``) missed the 1.15 GHz top's hold goal (+3.4 ps against +9.8 ps) and its flat hold; the new ones meet both.
 
 Exit criteria
 ~~~~~~~~~~~~~
@@ -17,27 +17,27 @@ Exit criteria
    * - Criterion
      - 1.06 GHz
      - 1.15 GHz
-   * - sign-off of the tile (``record-1.6``)
+   * - sign-off of the tile (``record-1.6c``)
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks
-   * - sign-off of the top (``record-1.6``)
+   * - sign-off of the top (``record-1.6c``)
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF FAIL on the hold goal alone (29 checks passed), listed in signoff/pending
+     - SIGNOFF PASS, 30 checks
    * - release 1.1's outline, pins and pin order (``[frozen]``)
      - kept at both levels
      - kept at both levels
    * - setup and hold at sign-off against release 1.5
-     - tile +29.5 and +9.1 ps (+17.0 and +9.6), top +127.2 and +10.0 ps (+96.2 and +15.7; goals +78.7 and +9.5)
-     - tile +33.8 and +6.2 ps (+26.3 and +8.8; goals +17.7 and +5.0), top +64.4 and +3.4 ps (+47.8 and +13.9; goals +38.1 and +9.8)
+     - tile +27.0 and +9.9 ps (+17.0 and +9.6), top +135.9 and +10.3 ps (+96.2 and +15.7; goals +78.7 and +9.5)
+     - tile +30.3 and +9.9 ps (+26.3 and +8.8; goals +17.7 and +5.0), top +54.2 and +10.7 ps (+47.8 and +13.9; goals +38.1 and +9.8)
    * - workload power at TT against release 1.5
-     - tile 4.326 mW (4.323; goal 4.37), top 65.29 mW (65.43; goal 65.43)
-     - tile 4.600 mW (4.613; goal 4.64), top 69.45 mW (69.56; goal 71.1)
+     - tile 4.341 mW (4.323; goal 4.37), top 65.33 mW (65.43; goal 65.43)
+     - tile 4.593 mW (4.613; goal 4.64), top 69.38 mW (69.56; goal 71.1)
    * - hold cells, tile and top (release 1.4's limits)
-     - 297 and 1,967 (147 and 3,069)
-     - 70 and 1,817 (438 and 3,958)
+     - 158 and 1,549 (147 and 3,069)
+     - 82 and 2,945 (438 and 3,958)
    * - flat timing, hold at FF in both modes (at least +8.0 ps)
-     - +9.1 ps
-     - +3.4 ps, listed in signoff/pending
+     - +8.6 ps
+     - +9.9 ps
 
 Release 1.5
 -----------

@@ -667,6 +667,28 @@ Each row is one run from a clean build of the named commit. Timing is setup at t
      - 0
      - 3,452.4 and 3,484.3 tile
      - SIGNOFF PASS for both tiles and the 1.06 GHz top; the 1.15 GHz top passed 29 checks and failed its hold goal alone (+3.4 ps against +9.8 ps); power 4.326, 65.29, 4.600 and 69.45 mW
+   * - ``layout-1.6c``
+     - ac2ef56's RTL with 2f5edfa's flow, ``make r16-views``; ``make r16-checks`` on the result
+     - both, both grades
+     - GDS, flow final reports, own checks
+     - +26.9 tile, +134.7 top at 1.06 GHz; +31.9 tile, +53.4 top at 1.15 GHz (flow)
+     - 0
+     - +9.9, +10.3 at 1.06 GHz; +9.9, +10.9 at 1.15 GHz (flow)
+     - 0
+     - 
+     - 
+     - hold cells 158 and 82 tile, 1,549 and 2,945 top; ``make r16-checks`` failed on the 1.06 GHz tile's hold cells alone; flat hold at FF +8.6 and +9.9 ps
+   * - ``record-1.6c``
+     - ``layout-1.6c``'s layouts; ``signoff run --record`` of the four release 1.6 configurations at 2e5abc9, the 1.15 GHz top again at dec0819
+     - both, both grades
+     - full sign-off
+     - +27.0 tile, +135.9 top at 1.06 GHz; +30.3 tile, +54.2 top at 1.15 GHz
+     - 0
+     - +9.9, +10.3 at 1.06 GHz; +9.9, +10.7 at 1.15 GHz
+     - 0
+     - 0
+     - 3,444.3 and 3,498.6 tile
+     - SIGNOFF PASS at all four levels (29, 29, 30 and 30 checks); the 1.15 GHz top's first run failed its goals check only on its pending row, which no longer failed; power 4.341, 65.33, 4.593 and 69.38 mW
 
 Records of the runs that decided something:
 
@@ -691,7 +713,8 @@ Records of the runs that decided something:
 - ``port-corr-1.4``, ``layout-1.5a``, ``record-1.5``, ``port-corr-1.5`` and ``release-1.5``: :doc:`release_1_5`
 - ``clock-corr-1.5``, ``layout-1.6a``, ``layout-1.6b`` and ``record-1.6``: :doc:`release_1_6`
 - the bench runs of the apply command before and after its repair: :doc:`apply_command`
+- the core reset sweeps before and after their repair, ``layout-1.6c`` and ``record-1.6c``: :doc:`apply_core_reset`
 
 Cell areas and counts from ``tile-pass-3`` on are those of ``make layout-checks``, without fill, decap and tap cells.
 
-``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, for the 1.15 GHz grade from ``grade-3``, for release 1.3 from ``record-1.3``, for release 1.4 from ``record-1.4``, for release 1.5 from ``record-1.5``, and for release 1.6 from ``record-1.6``; a later run's record check, and the release bars, compare its main figures with it.
+``runs/signoff.csv`` is written by the sign-off command (``signoff run --record``) from the full runs of ``release-record``, whose tile figures equal those of ``tile-pass-3``, for the 1.15 GHz grade from ``grade-3``, for release 1.3 from ``record-1.3``, for release 1.4 from ``record-1.4``, for release 1.5 from ``record-1.5``, and for release 1.6 from ``record-1.6c``; a later run's record check, and the release bars, compare its main figures with it.
