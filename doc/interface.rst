@@ -323,7 +323,7 @@ As the ``APPLY`` frame passes each tile, the tile locks its staged registers. A 
 
 - taken: the engine holds back block B's first activation beat until block B - 1 has committed, then every tile copies its staged registers into its active ones at once, and the top switches K. Block B and every later block, and any replay of them, use the new values.
 - late: block B had already started when the command reached the core side, or B lies 32,768 or more blocks ahead. Nothing changes.
-- cancelled: the command reached the core while the core was in reset. That is so for a command that became pending at least three ring cycles before ``rst_n`` rose, and never for one that became pending after it rose. A core reset cancels the command whatever the tiles' locks, and nothing changes, unless the core had already taken the command or found it late before the reset. The outcome is set once the core has left reset, and while ``rst_n`` is low bit 0 stays high.
+- cancelled: the command reached the core while the core was in reset. That is so for a command that became pending at least three ring cycles before ``rst_n`` rose, and never for one that became pending after it rose. One that became pending in between is either cancelled or taken up after the reset like one written then. A core reset cancels the command whatever the tiles' locks, and nothing changes, unless the core had already taken the command or found it late before the reset. The outcome is set once the core has left reset, and while ``rst_n`` is low bit 0 stays high.
 
 In every case the tiles unlock, whenever a core reset comes. Bit 0 falls once the outcome is set. An apply therefore never lands between a block and its replay.
 
@@ -423,7 +423,7 @@ Requests that meet
    * - ring reset while an apply is pending
      - the command is dropped with its outcome, and the core keeps its active values; if the core had already taken it, the new values stay in force; a ring reset within three core cycles of an apply with take can leave a tile with partly reset values, so the host applies again after a ring reset
    * - core reset while an apply is pending
-     - cancelled, whatever the tiles' locks, unless the core has already sent the take or the unlock (next row). The cancel waits until every ``APPLY`` frame in the ring has passed every tile and its relocks have landed (17 ring cycles from the entry of its data byte), so a tile that a frame passed in the two or three ring cycles after the tile unlocked from the previous apply has locked again by then. The outcome is set once the core has left reset, and every tile unlocks
+     - cancelled, whatever the tiles' locks, if it became pending at least three ring cycles before ``rst_n`` rose (Parameters), unless the core has already sent the take or the unlock (next row). The cancel waits until every ``APPLY`` frame in the ring has passed every tile and its relocks have landed (17 ring cycles from the entry of its data byte), so a tile that a frame passed in the two or three ring cycles after the tile unlocked from the previous apply has locked again by then. The outcome is set once the core has left reset, and every tile unlocks
    * - core reset at any point after the core has sent an apply's take, or a late command's unlock, to the tiles
      - the reset does not stop it: every tile receives it and unlocks, and the apply ends taken or late, so bit 0 can fall while ``rst_n`` is low. The reset clears the active parameters, and block 0 uses the values of the apply for block 0 that the host writes after the reset
    * - injection register written while armed
